@@ -1,0 +1,385 @@
+Interface of the multiply-accumulate column
+===========================================
+
+The column ``mac_column`` holds 16 multiply-accumulate blocks, numbered 0 (south) to 15
+(north). Each block takes 96 operand bits and 8 control bits every cycle, multiplies in the
+mode that its configuration register selects, adds the product to the chain value from the
+block below and, if enabled, to its own accumulator, and returns 74 result bits every cycle.
+Blocks 2k and 2k+1 form tile k (``u_tile_k``). All ports are synchronous to ``fab_clk``
+except the scan ports in shift mode.
+
+This page is the specification from which the RTL, the reference model and the testbenches
+are written. Every number that verification needs is given here once.
+
+Ports
+-----
+
+Column ports
+~~~~~~~~~~~~
+
+=================  =========  ======  =====================================================
+port               direction  width   function
+=================  =========  ======  =====================================================
+fab_clk            in         1       fabric clock, 1.176 ns
+rst_n              in         1       datapath reset, active low, synchronous
+op_data            in         1536    operands; block k owns bits 96k+95 to 96k
+op_ctrl            in         128     per-cycle controls; block k owns bits 8k+7 to 8k
+res_data           out        1184    results; block k owns bits 74k+73 to 74k
+casc_in            in         64      chain input of block 0, from the column below
+casc_out           out        64      chain output of block 15, to the column above
+ahb_hresetn        in         1       configuration reset, active low, synchronous
+ahb_hsel           in         1       AHB-Lite slave select
+ahb_haddr          in         12      byte address
+ahb_htrans         in         2       transfer type
+ahb_hwrite         in         1       write when 1
+ahb_hsize          in         3       transfer size; only 3'b010 (word) is accepted
+ahb_hburst         in         3       burst type; not used, every beat is a single transfer
+ahb_hprot          in         4       protection; not used
+ahb_hwdata         in         32      write data
+ahb_hready         in         1       the bus's HREADY
+ahb_hreadyout      out        1       slave ready
+ahb_hresp          out        1       0 OKAY, 1 ERROR
+ahb_hrdata         out        32      read data
+scan_clk           in         1       scan shift clock, 10 ns
+scan_mode          in         1       test mode: scan clock, tile clocks on, resets off
+scan_en            in         1       scan shift enable
+scan_in            in         16      scan chain inputs
+scan_out           out        16      scan chain outputs
+=================  =========  ======  =====================================================
+
+In functional use ``scan_mode`` and ``scan_en`` are 0. ``scan_out`` is 0 in the RTL. The scan
+chains are stitched in the layout.
+
+Tile ports
+~~~~~~~~~~
+
+``mac_tile`` is hardened once and placed eight times. Its ports are driven and loaded only by
+the top. Bits of the lower block (block 2k) come first.
+
+=============  =========  =====  ==========================================================
+port           direction  width  function
+=============  =========  =====  ==========================================================
+clk            in         1      gated clock from the top, ``fab_clk`` or ``scan_clk``
+rst_n          in         1      datapath reset from the top's reset register
+cfg_rst_n      in         1      configuration reset from the top's reset register
+cfg_block      in         20     block configuration, bits 9:0 for block 2k, 19:10 for 2k+1
+coef_we        in         2      coefficient write enable, one bit a block
+coef_addr      in         4      coefficient entry
+coef_data      in         27     coefficient value
+op_data        in         192    operands of both blocks
+op_ctrl        in         16     controls of both blocks
+res_data       out        148    results of both blocks
+casc_in        in         64     chain input of block 2k
+casc_out       out        64     chain output of block 2k+1
+scan_en        in         1      scan shift enable
+scan_in        in         2      scan chain inputs
+scan_out       out        2      scan chain outputs
+=============  =========  =====  ==========================================================
+
+``cfg_block`` carries bits 9:0 of each block's configuration register (``BLOCK_CFG``) as
+the table below gives them.
+
+Modes
+-----
+
+==========  ======  ===========================================================
+mode value  name    products
+==========  ======  ===========================================================
+0           M27     one 27x27 product, with an optional pre-adder
+1           M18     two 18x19 products
+2           M9      four 9x9 products
+3           FP32    one fp32 multiply-add
+4           FP16    two fp16 products summed in fp32
+5           BF16    two bf16 products summed in fp32
+6, 7        \-      reserved; a write of these values is refused
+==========  ======  ===========================================================
+
+M27, M18 and M9 are the integer modes, FP32, FP16 and BF16 the floating-point modes. A mode's
+class (integer or floating-point) sets its latency.
+
+Operand formats
+~~~~~~~~~~~~~~~
+
+Bit ranges are within the block's 96 operand bits. Unlisted bits are ignored.
+
+======  ==============================================================================
+mode    fields
+======  ==============================================================================
+M27     A = 26:0, B = 53:27, D = 80:54
+M18     a0 = 17:0, b0 = 36:18, a1 = 54:37, b1 = 73:55
+M9      a0 = 8:0, b0 = 17:9, a1 = 26:18, b1 = 35:27, a2 = 44:36, b2 = 53:45,
+        a3 = 62:54, b3 = 71:63
+FP32    a = 31:0, b = 63:32, c = 95:64
+FP16    a0 = 15:0, b0 = 31:16, a1 = 47:32, b1 = 63:48, c = 95:64
+BF16    a0 = 15:0, b0 = 31:16, a1 = 47:32, b1 = 63:48, c = 95:64
+======  ==============================================================================
+
+Per-cycle controls
+~~~~~~~~~~~~~~~~~~
+
+=====  ===========  =========================================================================
+bit    name         function
+=====  ===========  =========================================================================
+3:0    coef_index   coefficient entry; entries at or above ``COEF_DEPTH`` read as 0
+4      coef_use     the coefficient replaces the a operand of every lane
+5      acc_load     the accumulator is not added for this operand (starts a new sum)
+6      preadd_sub   the M27 pre-adder subtracts D instead of adding it
+7      \-           ignored
+=====  ===========  =========================================================================
+
+When ``coef_use`` is 1, the coefficient C (27 bits) replaces the a fields: A = C in M27,
+a0 = a1 = C[17:0] in M18, a0 to a3 = C[8:0] in M9, a = {C, 5'b0} in FP32, and
+a0 = a1 = C[15:0] in FP16 and BF16.
+
+Integer products
+----------------
+
+Each a field is signed when ``sign_a`` is 1 and unsigned otherwise, and each b field follows
+``sign_b``. In M27 the D field follows ``sign_a``. All arithmetic is exact on integers; the
+accumulator and the chain are 64-bit two's complement, modulo 2^64.
+
+M27 without the pre-adder: A' = A. With ``preadd_en``, A and D are narrowed to their low 26
+bits (bit 25 is the sign when ``sign_a`` is 1) and A' = A[25:0] + D[25:0], or A[25:0] - D[25:0]
+when ``preadd_sub`` is 1. A' lies between -2^26 and 2^27 - 2 and is never truncated, so a
+pre-added lane is 28 bits wide inside the multiplier. The local result is P = A' x B.
+
+M18: p0 = a0 x b0, p1 = a1 x b1, P = p0 + p1.
+
+M9: pi = ai x bi for i = 0 to 3, P = p0 + p1 + p2 + p3.
+
+Accumulator and cascade
+-----------------------
+
+Each block has one 64-bit register, the accumulator, which is also its chain output. In an
+integer mode every valid operand sets
+
+    acc = P + (casc_en ? chain_in : 0) + (acc_en and not acc_load and not fresh ? acc : 0)
+
+where ``chain_in`` is the accumulator of the block below, or ``casc_in`` for block 0. An
+operand is *fresh* when the operand before it at the same block was disabled, discarded, or
+in another mode. So the first operand after a block is enabled, and after every mode change,
+starts a new sum. ``casc_out`` is the accumulator of block 15. It is defined only while
+``COLUMN_CFG.casc_out_en`` is 1.
+
+In a floating-point mode the accumulator takes {32'b0, R}, where R is the fp32 result below.
+Floating-point results are not accumulated; ``acc_en`` and ``acc_load`` are ignored.
+
+A disabled block (``en`` = 0) processes every operand as zero in the class of its mode field:
+its accumulator takes ``casc_en ? chain_in : 0`` with that class's timing, unchanged, and its
+result is 0. A disabled block with ``casc_en`` therefore passes the chain on.
+
+Floating-point operations
+-------------------------
+
+FP32 computes a x b + t, and FP16 and BF16 compute a0 x b0 + a1 x b1 + t, where
+t = ``casc_en ? chain_in[31:0] : c`` is an fp32 value. The result R is fp32.
+
+Inputs. An input whose exponent field is 0 is zero (subnormals are flushed). An exponent field
+of all ones is infinity when the fraction is 0 and NaN otherwise.
+
+Special results, in this order:
+
+1. A NaN input, or a product of infinity and zero, gives R = 0x7FC00000.
+2. Infinities of both signs among the terms (products and t) give 0x7FC00000.
+3. Otherwise an infinite term gives infinity of its sign (0x7F800000 or 0xFF800000).
+
+Finite terms. Each nonzero term is an integer significand m with an exponent x, value
+(-1)^s x m x 2^x, held in a field of F bits:
+
+=====================  ====  ==================================================
+term                   F     m and x
+=====================  ====  ==================================================
+fp32 product           48    m = ma x mb, x = (ea - 150) + (eb - 150)
+fp16 product           22    m = ma x mb, x = (ea - 25) + (eb - 25)
+bf16 product           16    m = ma x mb, x = (ea - 134) + (eb - 134)
+t                      24    m = mt, x = et - 150
+=====================  ====  ==================================================
+
+Here ma is the significand with its hidden 1 (24, 11 or 8 bits) and ea the biased exponent
+field. Zero terms take no part. If every term is zero, R = +0.
+
+The terms are added in a window of 52 bits below T, the largest of x + F over the nonzero
+terms. For each term, with d = T - (x + F):
+
+    w = (m << (52 - F)) >> d        (all bits shifted out are lost; w = 0 when d >= 52)
+    sticky = 1 when any bit was shifted out
+    j = w | sticky                  (the sticky bit is ORed into bit 0)
+
+S is the signed sum of the terms' j. If S = 0, R = +0. Otherwise M = |S| is rounded to 24
+significant bits, round to nearest with ties to even, at n = bit length of M:
+
+    if n > 24: q = M >> (n - 24), rounded by the bits shifted out; a q of 2^24 after
+               rounding becomes 2^23 and n becomes n + 1
+    else:      q = M << (24 - n)
+
+The value is then q x 2^(T - 52 + n - 24), so the biased exponent is E = T + n + 74.
+E >= 255 gives infinity with the sign of S. E <= 0 gives +0 (results below the smallest normal
+are flushed). Otherwise R = {sign of S, E[7:0], q[22:0]}. Every zero result is +0.
+
+Example: t = 1.0 alone has m = 2^23, x = -23 and T = 1, so w = 2^51, n = 52 and E = 127.
+
+With two nonzero terms the window keeps at least four bits below the larger term, and R is
+meant to be the exact sum correctly rounded. With three terms R can differ from the correctly
+rounded sum, for example when the two products cancel and t lies wholly below the window. The
+directed cases in tests/cases/ are checked against exact arithmetic, and each states whether
+it must agree.
+
+Results
+-------
+
+=====================  ===================================================================
+mode                   res_data of the block
+=====================  ===================================================================
+M27                    {10'b0, acc}
+M18, res_sel = 0       {10'b0, acc}
+M18, res_sel = 1       {p1[36:0], p0[36:0]}
+M9, res_sel = 0        {10'b0, acc}
+M9, res_sel = 1        {2'b0, p3[17:0], p2[17:0], p1[17:0], p0[17:0]}
+FP32, FP16, BF16       {42'b0, R}
+disabled, discarded    74'b0
+=====================  ===================================================================
+
+Product fields are the low bits of each product in two's complement. They are exact except
+for a signed 18-bit a0 or a1 times an unsigned 19-bit b, whose product needs 38 bits.
+
+Latency
+-------
+
+Latency counts clock edges from the edge that samples ``op_data`` and ``op_ctrl`` to the edge
+that launches the result on ``res_data``. In every cycle without a result, ``res_data`` is 0.
+
+===========================  ========  ===============
+                             integer   floating point
+===========================  ========  ===============
+result of block k            8         10
+accumulator written          6         8
+chain_in read                6         6
+extra cycles for each block  1         3
+===========================  ========  ===============
+
+Rows two and three count edges from the same sampling edge. The fabric delays the operands of
+block k by k cycles in integer modes and 3k cycles in floating-point modes, so each block reads
+the chain value that the block below wrote from its operands of the previous slot. Block 0 reads
+``casc_in`` on the same edges, so ``casc_in`` must carry the column below's ``casc_out`` with
+this timing.
+
+Mode changes and the drain rule
+-------------------------------
+
+Configuration travels with the operands. An operand uses the configuration register as it
+stands after the edge that samples it. Because floating-point operands leave two cycles later
+than integer ones, a change from a floating-point to an integer mode would put two results into
+one cycle. The rule is:
+
+* The first two operands of the integer class after an operand of the floating-point class are
+  *discarded*: they write no accumulator and no result. Their result cycles show the last two
+  floating-point results. This holds whether they are enabled or not, and so also after a
+  configuration reset during floating-point traffic.
+* After a change from an integer to a floating-point mode, two cycles have no result
+  (``res_data`` is 0) and the accumulator holds its value.
+* Each mode change starts a new sum (the first operand in the new mode is fresh).
+
+Operands of a chain are defined only while every block along the chain processes its operands
+of one slot in the same class.
+
+Coefficient bank
+----------------
+
+Each block has ``COEF_DEPTH`` entries of 27 bits, held in flip-flops, reset to 0 by the
+configuration reset. ``COEF_DEPTH`` is 8. An entry is written over AHB-Lite. An operand uses
+the entry as it stands after the edge that samples it, like the configuration. The bank reads
+as 0 over AHB-Lite.
+
+Configuration registers
+-----------------------
+
+The slave decodes ``ahb_haddr[11:0]``. Only word transfers at word addresses are accepted.
+
+==============  ======  ============  ===============================================================
+address         name    access        contents
+==============  ======  ============  ===============================================================
+0x000 + 4k      BLOCK_CFG[k]  RW      block k, k = 0 to 15
+0x040           COLUMN_CFG    RW      bit 0 ``casc_out_en``: the column above uses ``casc_out``
+0x044           INFO          RO      bits 4:0 ``COEF_DEPTH``, bits 12:8 number of blocks (16)
+0x400 + 64k     COEF[k][e]    WO      entry e of block k at 0x400 + 64k + 4e, bits 26:0
+  + 4e
+==============  ======  ============  ===============================================================
+
+BLOCK_CFG fields (unlisted bits read as 0 and ignore writes; reset value 0):
+
+=====  ===========  ==============================================================
+bit    name         function
+=====  ===========  ==============================================================
+0      en           block enabled
+3:1    mode         mode value; 6 and 7 are refused
+4      sign_a       a fields and D are signed
+5      sign_b       b fields are signed
+6      preadd_en    pre-adder on in M27
+7      casc_en      add ``chain_in`` (integer) or use it as t (floating point)
+8      acc_en       add the accumulator (integer)
+9      res_sel      products on ``res_data`` in M18 and M9
+=====  ===========  ==============================================================
+
+Responses. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1
+at a clock edge (its address phase). ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY except
+for an ERROR response, which takes two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0,
+then ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1. ERROR is given, and nothing is written, for
+a size other than a word, an address with bits 1:0 not 0, an address outside the map, a write
+to INFO, a write of mode 6 or 7, and a coefficient entry at or above ``COEF_DEPTH``. BUSY and
+IDLE transfers get OKAY with no wait.
+
+A write's data is taken in the data phase and written on the edge that ends it. ``ahb_hrdata``
+is driven in the data phase of a read from the registers as they stand then, so a read right
+after a write to the same address returns the new value. An operand sampled on the edge that
+ends a write's data phase, or later, uses the new configuration or coefficient.
+
+Resets
+------
+
+Both resets are synchronous and registered in the top (and again in each tile), and must be
+held low for at least 3 edges.
+
+``rst_n`` clears the operand and result staging, every pipeline register, the accumulators and
+the drain history, and leaves the configuration and the coefficients alone. ``res_data`` is 0
+and ``casc_out`` is 0 from the second edge after ``rst_n`` is sampled low. If ``rst_n`` is
+first sampled high on edge D, the operands sampled on edge D are dropped and those sampled on
+edge D+1 are the first ones taken.
+
+``ahb_hresetn`` returns every configuration register and coefficient to 0 and leaves the
+datapath running, so every block becomes a disabled M27 block and the drain rule applies to
+operands in flight. While it is registered low the slave answers OKAY and takes no transfer.
+If ``ahb_hresetn`` is first sampled high on edge D, the first address phase taken is on
+edge D+1.
+
+In scan mode both resets are held inactive.
+
+Clock gates
+-----------
+
+Each tile has one clock gate in the top. It is open when any of these holds:
+
+* a block of the tile is enabled;
+* a block of the tile passes the chain to a block above that needs it. Block 15 is needed
+  when ``casc_out_en`` is 1, and block b below when block b+1 is needed and has ``casc_en``;
+  an enabled block is always needed;
+* either reset is registered low, or was on the edge before;
+* a coefficient write to the tile is due on the next edge;
+* fewer than 12 cycles have passed since one of the above last held, so that operands in
+  flight drain and the tile's results return to 0;
+* ``scan_mode`` is 1.
+
+A closed gate is never visible at the ports: every result, accumulator and chain value that
+the ports show is the one that a free-running clock would give.
+
+Throughput
+----------
+
+Every block returns one result per cycle in every mode. With all 16 blocks in M9 the column
+produces 64 products of 9x9 a cycle, and in FP32 16 multiply-adds a cycle.
+
+Scan
+----
+
+There are 16 chains. Chain k runs from ``scan_in[k]`` through the top's own flip-flops nearest
+tile k/2 and then through chain k mod 2 of that tile to ``scan_out[k]``. Shift runs on
+``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1.
