@@ -91,7 +91,7 @@ mode value  name    products
 3           FP32    one fp32 multiply-add
 4           FP16    two fp16 products summed in fp32
 5           BF16    two bf16 products summed in fp32
-6, 7        \-      reserved; a write of these values is refused
+6, 7        \-      reserved; a write of these values leaves the register unchanged
 ==========  ======  ===========================================================
 
 M27, M18 and M9 are the integer modes, FP32, FP16 and BF16 the floating-point modes. A mode's
@@ -311,7 +311,7 @@ BLOCK_CFG fields (unlisted bits read as 0 and ignore writes; reset value 0):
 bit    name         function
 =====  ===========  ==============================================================
 0      en           block enabled
-3:1    mode         mode value; 6 and 7 are refused
+3:1    mode         mode value
 4      sign_a       a fields and D are signed
 5      sign_b       b fields are signed
 6      preadd_en    pre-adder on in M27
@@ -325,8 +325,10 @@ at a clock edge (its address phase). ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
 for an ERROR response, which takes two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0,
 then ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1. ERROR is given, and nothing is written, for
 a size other than a word, an address with bits 1:0 not 0, an address outside the map, a write
-to INFO, a write of mode 6 or 7, and a coefficient entry at or above ``COEF_DEPTH``. BUSY and
-IDLE transfers get OKAY with no wait.
+to INFO, and a read or write of a coefficient entry at or above ``COEF_DEPTH``. BUSY and IDLE
+transfers get OKAY with no wait. A write to BLOCK_CFG whose mode field is 6 or 7 is answered
+OKAY and leaves the whole register unchanged. It is not refused with ERROR, because that
+would need a decision from ``ahb_hwdata`` within the data phase's own cycle.
 
 A write's data is taken in the data phase and written on the edge that ends it. ``ahb_hrdata``
 is driven in the data phase of a read from the registers as they stand then, so a read right
@@ -339,8 +341,10 @@ Resets
 Both resets are synchronous and registered in the top (and again in each tile), and must be
 held low for at least 3 edges.
 
-``rst_n`` clears the operand and result staging, every pipeline register, the accumulators and
-the drain history, and leaves the configuration and the coefficients alone. ``res_data`` is 0
+``rst_n`` clears the result staging, every pipeline register of the tiles, the accumulators
+and the drain history, and leaves the configuration and the coefficients alone. The operand
+staging registers are not reset, because the tiles' first stage is held in reset one edge
+longer than the top and never takes their contents during reset. ``res_data`` is 0
 and ``casc_out`` is 0 from the second edge after ``rst_n`` is sampled low. If ``rst_n`` is
 first sampled high on edge D, the operands sampled on edge D are dropped and those sampled on
 edge D+1 are the first ones taken.
@@ -362,10 +366,13 @@ Each tile has one clock gate in the top. It is open when any of these holds:
 * a block of the tile passes the chain to a block above that needs it. Block 15 is needed
   when ``casc_out_en`` is 1, and block b below when block b+1 is needed and has ``casc_en``;
   an enabled block is always needed;
-* either reset is registered low, or was on the edge before;
+* either reset is registered low;
 * a coefficient write to the tile is due on the next edge;
+* a BLOCK_CFG write to one of the tile's blocks has just ended its data phase, so that the
+  tile's pipeline takes the new mode even while the block is idle;
 * fewer than 12 cycles have passed since one of the above last held, so that operands in
-  flight drain and the tile's results return to 0;
+  flight drain, the tile's results return to 0, and the tile's reset register sees the end
+  of a reset;
 * ``scan_mode`` is 1.
 
 A closed gate is never visible at the ports: every result, accumulator and chain value that

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the
+requirements and the plan. A second round of cases was read from the plan later. Each row
+gives the failing case, its severity, what was changed, and the test or run that covers it.
+The covering item is named as it stands in the testbenches (``+test=`` runs) or in the
+sign-off configuration.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A single 27x27 Booth array has 14 rows and 54 columns, but four independent 9x9
+       products need 20 rows or 72 columns, so the fourth lane has no rows and the virus run
+       would give 48 products a cycle.
+     - high
+     - The multiplier is built from sub-multipliers with their own Booth rows and output
+       columns, kept apart in M9 and M18 and summed in M27 and for the fp32 significand.
+     - column bench ``virus`` (FIGURE products_9x9_per_cycle = 64) and the per-mode runs
+   * - R2
+     - With signed A = D = -2^26 the 27-bit pre-adder sum wraps to 0, and so does unsigned
+       2^26 + 2^26.
+     - high
+     - With the pre-adder on, A and D are narrowed to 26 bits and the sum is kept in a
+       28-bit signed lane, which holds every sum and difference of signed or unsigned inputs.
+     - column bench ``m27`` (pre-adder at both ends, signed and unsigned, add and subtract)
+   * - R3
+     - FP32 a x b + c uses all 96 operand bits, so per-cycle controls had no bits left.
+     - high
+     - The ``op_ctrl`` port gives each block 8 control bits a cycle, staged with the
+       operands in every mode. The specification says how the coefficient replaces an
+       operand in each mode.
+     - column bench ``coef`` (replacement on every cycle in every mode)
+   * - R4
+     - After a change from a floating-point to an integer mode, two results and two chain
+       values would fall into one cycle. A configuration reset during fp traffic does the
+       same.
+     - high
+     - Drain rule: the first two integer-class operands after a floating-point one are
+       discarded. The specification gives what ``res_data`` and the chain show.
+     - column bench ``modes`` (changes both ways with the cascade on) and ``resets``
+   * - R5
+     - The latency table counted register stages in its rows and edges in its totals.
+     - medium
+     - One counting rule (edges from sampling to launch): 8 for integer and 10 for
+       floating-point modes, plus 1 or 3 for each further block.
+     - every column bench run measures the latency of its mode
+   * - R6
+     - A closed tile gate stops the tile's reset, its coefficient writes and a chain
+       passing through it.
+     - high
+     - The gate opens for enabled blocks, for a chain that passes through, during either
+       reset and one cycle after, and for a coefficient write due on the next edge.
+     - column bench ``resets`` and ``chain``
+   * - R7
+     - A size bar of 48,000 cells let a tile three times the estimate pass.
+     - medium
+     - The locked bars are 32,000 and 13,400 cells, twice the estimates.
+     - sign-off ``size`` at each level
+   * - R8
+     - 24,000 cells and 2,900 scan flops start at 60% in the first outline.
+     - medium
+     - The outline is derived again from the first synthesis at 54% (see the plan).
+     - the tile's floorplan check
+   * - R9
+     - The first IR split left the column grid less than a strong grid reaches.
+     - high
+     - Split 0.6% for the tile and 1.8% for the column grid at the workload's power, 2.4%
+       in all (3% at 1.25 times).
+     - sign-off ``ir`` at both levels, IR maps per rail
+   * - R10
+     - A 475 um column does not repeat the bump checkerboard for a column stacked on it,
+       and straight M9 straps cannot sit under a checkerboard.
+     - high
+     - Column height a whole number of 100 um, M9 carries interleaved VDD and VSS straps,
+       each bump is the points of its own rail's straps inside its footprint.
+     - the column's floorplan check; sign-off ``ir`` with those sources
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Tile 3's gate closes as soon as a configuration write disables both blocks, so
+       accepted operands freeze inside and their results appear when the tile is enabled
+       again, perhaps in another mode. A configuration reset gives the tile about four edges,
+       fewer than the floating-point pipeline needs.
+     - high
+     - The gate stays open for 12 cycles after its enable condition last held. Operands that
+       enter meanwhile are disabled, so they write zero results and change no sum, and the
+       first operand after the block is enabled again starts a new sum.
+     - column bench ``drain``; tile bench ``drain``
+   * - S2
+     - Blocks 12 to 15 only pass the chain to a column stacked above, and the gate rule sees
+       no user above block 11, so tiles 6 and 7 close and ``casc_out`` freezes.
+     - high
+     - ``COLUMN_CFG.casc_out_en`` marks ``casc_out`` as used. The gate rule treats it as a
+       chain user above block 15.
+     - column bench ``chain``
+   * - S3
+     - An integrator who puts the column's origin on a VDD bump centre shifts every bump
+       25 um in x and y from the positions that the grid and the IR run used.
+     - high
+     - The integration notes and the plan state that the origin lies 25 um west and 25 um
+       south of a VDD bump centre.
+     - the column's floorplan check (bump positions against the outline)
+   * - S4
+     - The port budgets did not say whether they count from the clock port or from the
+       register clock. Counted from the port, 200 ps of insertion delay takes most of the
+       ``casc_out`` budget; counted from the register clock, the fabric must match that
+       latency.
+     - medium
+     - Budgets count from the mean clock arrival at the column's port registers, as sign-off
+       measures them. The integration notes give the column's insertion delay at each corner,
+       which the fabric's clock to its own port flip-flops must match.
+     - sign-off ``clocks`` and ``sdc`` at the column; the flat-timing script
