@@ -5,6 +5,7 @@
     "rtl/mac_compressor_4to2.sv",
     "rtl/mac_submultiplier.sv",
     "rtl/mac_multiplier.sv",
+    "rtl/mac_prefix_adder.sv",
     "rtl/mac_stage_delay.sv",
     "rtl/mac_operand_stage.sv",
     "rtl/mac_float_lzc.sv",
@@ -24,25 +25,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fab_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "fab_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "mac_column_tb",
-    "files": ["tb/mac_model_pkg.sv", "tb/mac_column_tb.sv"],
+    "files": [
+      "tb/mac_model_pkg.sv",
+      "tb/mac_column_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=virus"]
+    "plusargs": [
+      "+test=virus"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mac_model_pkg.sv",
-  "macros": ["mac_tile"],
+  "macros": [
+    "mac_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mac_column/config.mk", "sdc": ["constraints/mac_column_func.sdc"]},
-  "goal": {"figure": "bench_products_9x9_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mac_column/config.mk",
+    "sdc": [
+      "constraints/mac_column_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_products_9x9_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -5,6 +5,7 @@
     "rtl/mac_compressor_4to2.sv",
     "rtl/mac_submultiplier.sv",
     "rtl/mac_multiplier.sv",
+    "rtl/mac_prefix_adder.sv",
     "rtl/mac_stage_delay.sv",
     "rtl/mac_operand_stage.sv",
     "rtl/mac_float_lzc.sv",
