@@ -1,0 +1,202 @@
+Plan of the multiply-accumulate column
+======================================
+
+The column is one of the 48 hard multiply-accumulate columns of a deep-learning FPGA. It holds
+16 fracturable blocks stacked from south to north, built as eight copies of one hardened
+two-block tile and a top level around them, in ASAP7 at 850 MHz. Operands enter on the west
+edge, results leave on the east edge, and a 64-bit cascade runs from each block to the one
+above it and on to the column above. What the ports and registers do is specified in the
+interface specification. This page gives the structure behind it: the levels, the pipeline,
+the floorplan, the clocks and the power grid, with the derivation of their main sizes.
+
+Levels
+------
+
+=========  ===============  ===================================  ==================
+level      module           instances                            signed off
+=========  ===============  ===================================  ==================
+top        ``mac_column``   1                                    yes
+tile       ``mac_tile``     ``u_tile_0`` (south) to ``u_tile_7``  yes, hardened once
+block      ``mac_block``    ``u_block_lo``, ``u_block_hi``       inside the tile
+=========  ===============  ===================================  ==================
+
+The top holds the AHB-Lite slave and the configuration registers (``mac_config``), one
+operand and one result staging register for each tile (``mac_operand_staging``,
+``mac_result_staging``), the scan clock mux and the eight tile clock gates
+(``mac_clock_control``, with the wrappers ``mac_clock_mux`` and ``mac_clock_gate``). Each
+tile registers both resets once more and holds two blocks. Each block is made of
+``mac_operand_stage``, ``mac_multiplier``, ``mac_float``, ``mac_accumulator`` and
+``mac_result_stage``.
+
+Block pipeline
+--------------
+
+Edges count from the edge t at which the top's staging register samples the operand.
+
+=====  ====================  =================================================================
+edge   unit                  work
+=====  ====================  =================================================================
+t      operand staging       top register beside the west edge
+t+1    operand stage         operand, control and configuration registers, drain history
+t+2    operand stage         coefficient select, pre-adder, sub-multiplier operands
+t+3    multiplier            Booth rows of each sub-multiplier reduced to one pair
+t+4    multiplier            pairs combined by mode into one pair for each result
+t+5    multiplier            final adders, products registered
+t+6    accumulator / float   integer: 64-bit three-input add; fp: alignment in the window
+t+7    result stage / float  integer: result register; fp: signed sum of the terms
+t+8    result staging / acc  integer: top result register; fp: normalize, round, accumulator
+t+9    result stage          fp result register
+t+10   result staging        fp top result register
+=====  ====================  =================================================================
+
+So the latency is 8 edges for integer and 10 for floating-point modes, within the 9 and 13
+that the requirements allow. The chain is read at t+6 in both classes. An integer accumulator
+is written at t+6, so a block adds one cycle to the chain, and a floating-point one at t+8,
+after three stages, so a block adds three.
+
+Multiplier
+~~~~~~~~~~
+
+A single 27x27 Booth array has 14 rows and 54 columns, while four independent 9x9 products
+need 20 rows or 72 columns, so the array is built from nine signed 10x11 sub-multipliers. A
+low 9-bit piece enters zero-extended and a top piece carries the sign, so one sub-multiplier
+serves signed and unsigned operands of every mode. Each reduces its own radix-4 Booth rows to
+a biased sum and carry pair (S3). In S4 two groups of four are summed into the two 18x19
+lanes, or in M9 one member of each group moves to weight 0 to give the four 9x9 lanes, and in
+M27 the two groups and the ninth sub-multiplier are shifted into one 28x27 array. One constant
+for each mode removes every bias. The fp32 significand product uses the M27 arrangement and the
+fp16 and bf16 pairs the two M18 lanes, all unsigned.
+
+With the pre-adder, A and D are narrowed to 26 bits and their sum keeps its carry, so A' lies
+between -2^26 and 2^27 - 2 and the top piece of the 28-bit lane holds it. This is the fix of
+the review's finding R2.
+
+Floating-point back end
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Exponents, signs and special cases are decoded in S3 to S5, in parallel with the multiplier.
+S6 aligns up to three terms in a 52-bit window below the largest term, with the bits shifted
+out jammed into each term's lowest bit. S7 adds them. After S7 the sum is normalized, rounded
+to nearest even and packed, and the accumulator takes it at t+8.
+
+Clocks, resets and modes
+------------------------
+
+``fab_clk`` (1.176 ns) times the datapath and the AHB-Lite port. ``scan_clk`` (10 ns) times
+shift. The clock mux at the root selects ``scan_clk`` when ``scan_mode`` is 1. Every tile
+flop runs on its tile's gated clock, and the top's own flops on the muxed clock. Two modes are
+timed and closed at both levels:
+
+======  =========  =======  ======================================
+mode    scan_mode  scan_en  clock
+======  =========  =======  ======================================
+func    0          0        ``fab_clk``, 1.176 ns
+shift   1          1        ``scan_clk``, 10 ns
+======  =========  =======  ======================================
+
+Both resets are synchronous inputs, registered once in the top and again in each tile, so
+every flop is a plain scan flop. The shortest reset is three cycles: the top's register, the
+gate's latch and the tile's register. The gate rule and the drain counter are specified in
+the interface specification. The counter's 12 cycles cover the nine tile stages of a
+floating-point operand and the tile's reset register.
+
+Port budgets
+------------
+
+The column's budgets are the specification's and count from the mean clock arrival at the
+port registers. The tile's own budgets are set so that the top's paths into and out of the
+tile and the tile-to-tile cascade close:
+
+============  =======  ========  ================================================
+tile port     input    output    reason
+============  =======  ========  ================================================
+op_*, cfg_*,  400 ps   \-        from the top's staging or configuration register
+coef_*, rst                      beside the west edge: clock to output and wire
+res_data      \-       400 ps    to the top's result staging beside the east edge
+casc_in       300 ps   \-        as the column's, so that a hop closes
+casc_out      \-       900 ps    as the column's
+============  =======  ========  ================================================
+
+A cascade hop between tiles is a register in one tile, the channel, and the three-input add
+and register in the next: 1176 - 35 ps of uncertainty leaves 1141 ps, of which the lower tile
+keeps 241 ps (1141 - 900) for its clock to output and output wire, and the upper tile 841 ps
+(1141 - 300) for its input wire, the add and the setup.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's outline is set from its synthesized cell area after scan at 54% starting
+utilization, twice as wide as high, snapped to whole rows and tracks. From the netlist
+synthesized with the RTL of this plan: 24,138 cells with 4,062 flops and 3,317 um2, 3,613
+um2 after the scan swap, which gives a core of 6,690 um2 and a die of 119.232 x 59.670 um,
+53.7% at the start. The flop count is higher than the plan's first estimate of 2,900 because
+the multiplier keeps its pairs of sum and carry registered twice (S3 and S4).
+
+The block 2k fills the south half of the tile and block 2k+1 the north half. Operand and
+configuration pins are on the west edge in front of their block, results on the east edge,
+``casc_in`` on the south edge and ``casc_out`` on the north edge at the same x, above the
+accumulators, and the clock, reset and scan pins on the south edge near the west corner.
+Pins on the west and east edges use M4 and M6, those on the south and north edges M5.
+
+Column
+~~~~~~
+
+Eight tiles stack to 8 x 59.67 = 477.4 um. The column's height is a whole number of 100 um so
+that a column stacked on it sees the same bump pattern, so it is 500 um. The remaining 22.6 um
+holds the south band (AHB-Lite slave, clock root, scan pins) and the seven channels between
+tiles, which carry only the cascade and the top's straps. The width is the tile's, a west
+strip for the operand staging, the configuration registers and the clock gates, and an east
+strip for the result staging.
+
+Power grid and IR drop
+----------------------
+
+The bump grid is the device's: 50 um pitch, VDD and VSS as a checkerboard, bumps at
+(25 + 50i, 25 + 50j) um from the column's origin, VDD where i + j is even. The drop limit is
+3% from the bumps at 1.25 times the power-virus power, which is 2.4% at the workload's own
+power, and 1.5% within a tile (1.2% at the workload's power). It is split from the estimated
+drops: 0.6% for the tile, from its supply pins, and 1.8% for the column grid, from the bumps
+to the tile pins.
+
+=====  ======  =================================================================
+layer  owner   use
+=====  ======  =================================================================
+M1     both    rails on every row
+M2     both    rails on every row, joined to M1
+M5     tile    straps across the rows
+M6     tile    straps, the tile's supply pins where the top's M7 lands
+M7     top     straps over the tiles, on the tile's M6 pins
+M8     top     wide straps under the bumps
+M9     top     VDD and VSS straps interleaved under the bumps
+=====  ======  =================================================================
+
+Clock tree
+----------
+
+The root is in the south band, after the scan clock mux. The top's tree runs up the west strip
+to the eight tile clock gates and across to the east strip, and is balanced against each
+tile's insertion delay from its timing view. Skew across the column, tile registers and the
+cascade port registers included, must stay within 100 ps.
+
+Scan
+----
+
+Each tile has two chains, stitched by location after a first global placement, and the top
+adds its own flops nearest tile k/2 in front of chain k, which gives 16 chains. ASAP7's scan
+flop has only an inverted output, so a chain inverts its data at every flop, which the shift
+simulation accounts for.
+
+Verification
+------------
+
+The reference model is a SystemVerilog package used by both testbenches as the scoreboard.
+The column testbench ``mac_column_tb`` and the tile testbench ``mac_tile_tb`` compare every
+output on every cycle. The directed floating-point cases in tests/cases are checked against
+exact arithmetic by tests/check_fp_cases.py. The project's own scripts cover what the sign-off
+command does not: scan shift through all 16 chains, a four-state simulation in which no
+control output is unknown after reset, flat timing of the column with each tile's parasitics,
+column skew, the tile's utilization, channel width, pin sides, SLVT share at each level and
+the IR maps per rail.
