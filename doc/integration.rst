@@ -40,16 +40,17 @@ FF         measured at sign-off
 =========  =============================================
 
 ``rst_n`` and ``ahb_hresetn`` are synchronous to ``fab_clk`` and must be held low for at least
-three cycles. ``scan_mode`` and ``scan_en`` are 0 in functional use.
+three cycles. ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low in functional
+use, and ``fab_clk`` is held low during scan shift.
 
 Cascade between columns
 -----------------------
 
 ``casc_out`` of a column drives ``casc_in`` of the column above it by abutment. Its pins line
 up at the same x on the north and south edges. The two budgets add up to 1200 ps, more than a
-period, so the hop closes with a register at each end and no logic between. The upper
-column's ``COLUMN_CFG.casc_out_en`` is not involved; the lower column must set its own
-``casc_out_en`` when the column above adds its chain input.
+period, so the hop closes with a register at each end and no logic between. The lower column
+must set its ``COLUMN_CFG.casc_out_en`` whenever the column above adds its chain input, or the
+lower column may stop the clock of its upper tiles and hold ``casc_out``.
 
 Pin order
 ---------

@@ -47,8 +47,9 @@ scan_in            in         16      scan chain inputs
 scan_out           out        16      scan chain outputs
 =================  =========  ======  =====================================================
 
-In functional use ``scan_mode`` and ``scan_en`` are 0. ``scan_out`` is 0 in the RTL. The scan
-chains are stitched in the layout.
+In functional use ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low. In shift
+``fab_clk`` is held low. ``scan_out`` is 0 in the RTL. The scan chains are stitched in the
+layout.
 
 Tile ports
 ~~~~~~~~~~

@@ -7,6 +7,20 @@ module mac_clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = select_scan ? clk_scan : clk_fabric;
+  logic select_fabric;
+
+  // Fixed cells, so that synthesis adds no term that joins the two clocks
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A (select_scan),
+    .Y (select_fabric)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1 (clk_fabric),
+    .A2 (select_fabric),
+    .B1 (clk_scan),
+    .B2 (select_scan),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -37,7 +37,9 @@ module mac_column (
   logic [7:0]    clk_tile;
   logic          rst_q;
   logic          cfg_rst_q;
-  logic          datapath_rst_n;
+  logic [7:0]    rst_tile_q;
+  logic          control_rst_n;
+  logic [7:0]    datapath_rst_n;
   logic          config_rst_n;
 
   logic [159:0]  block_cfg;
@@ -55,13 +57,16 @@ module mac_column (
   // Every beat is taken as a single transfer and protection is not checked, so ahb_hburst and
   // ahb_hprot are left unread.
 
-  // Reset registers; scan mode holds both resets inactive
+  // Reset registers; scan mode holds both resets inactive. The datapath reset is registered
+  // once for each tile, because one register would drive about 1,300 flops across 480 um.
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
+    rst_tile_q <= {8{rst_n}};
     cfg_rst_q <= ahb_hresetn;
   end
 
-  assign datapath_rst_n = rst_q | scan_mode;
+  assign control_rst_n = rst_q | scan_mode;
+  assign datapath_rst_n = rst_tile_q | {8{scan_mode}};
   assign config_rst_n = cfg_rst_q | scan_mode;
 
   // Clocks
@@ -70,7 +75,7 @@ module mac_column (
     .scan_clk      (scan_clk),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
-    .rst_n         (datapath_rst_n),
+    .rst_n         (control_rst_n),
     .cfg_rst_n     (config_rst_n),
     .block_cfg     (block_cfg),
     .casc_out_en   (casc_out_en),
@@ -115,7 +120,7 @@ module mac_column (
 
   mac_tile u_tile_0 (
     .clk       (clk_tile[0]),
-    .rst_n     (datapath_rst_n),
+    .rst_n     (datapath_rst_n[0]),
     .cfg_rst_n (config_rst_n),
     .cfg_block (block_cfg[19:0]),
     .coef_we   (coef_we[1:0]),
@@ -133,7 +138,7 @@ module mac_column (
 
   mac_result_staging u_result_staging_0 (
     .clk          (clk),
-    .rst_n        (datapath_rst_n),
+    .rst_n        (datapath_rst_n[0]),
     .res_data_in  (tile_res[147:0]),
     .res_data_out (res_data[147:0])
   );
@@ -149,7 +154,7 @@ module mac_column (
 
   mac_tile u_tile_1 (
     .clk       (clk_tile[1]),
-    .rst_n     (datapath_rst_n),
+    .rst_n     (datapath_rst_n[1]),
     .cfg_rst_n (config_rst_n),
     .cfg_block (block_cfg[39:20]),
     .coef_we   (coef_we[3:2]),
@@ -167,7 +172,7 @@ module mac_column (
 
   mac_result_staging u_result_staging_1 (
     .clk          (clk),
-    .rst_n        (datapath_rst_n),
+    .rst_n        (datapath_rst_n[1]),
     .res_data_in  (tile_res[295:148]),
     .res_data_out (res_data[295:148])
   );
@@ -183,7 +188,7 @@ module mac_column (
 
   mac_tile u_tile_2 (
     .clk       (clk_tile[2]),
-    .rst_n     (datapath_rst_n),
+    .rst_n     (datapath_rst_n[2]),
     .cfg_rst_n (config_rst_n),
     .cfg_block (block_cfg[59:40]),
     .coef_we   (coef_we[5:4]),
@@ -201,7 +206,7 @@ module mac_column (
 
   mac_result_staging u_result_staging_2 (
     .clk          (clk),
-    .rst_n        (datapath_rst_n),
+    .rst_n        (datapath_rst_n[2]),
     .res_data_in  (tile_res[443:296]),
     .res_data_out (res_data[443:296])
   );
@@ -217,7 +222,7 @@ module mac_column (
 
   mac_tile u_tile_3 (
     .clk       (clk_tile[3]),
-    .rst_n     (datapath_rst_n),
+    .rst_n     (datapath_rst_n[3]),
     .cfg_rst_n (config_rst_n),
     .cfg_block (block_cfg[79:60]),
     .coef_we   (coef_we[7:6]),
@@ -235,7 +240,7 @@ module mac_column (
 
   mac_result_staging u_result_staging_3 (
     .clk          (clk),
-    .rst_n        (datapath_rst_n),
+    .rst_n        (datapath_rst_n[3]),
     .res_data_in  (tile_res[591:444]),
     .res_data_out (res_data[591:444])
   );
@@ -251,7 +256,7 @@ module mac_column (
 
   mac_tile u_tile_4 (
     .clk       (clk_tile[4]),
-    .rst_n     (datapath_rst_n),
+    .rst_n     (datapath_rst_n[4]),
     .cfg_rst_n (config_rst_n),
     .cfg_block (block_cfg[99:80]),
     .coef_we   (coef_we[9:8]),
@@ -269,7 +274,7 @@ module mac_column (
 
   mac_result_staging u_result_staging_4 (
     .clk          (clk),
-    .rst_n        (datapath_rst_n),
+    .rst_n        (datapath_rst_n[4]),
     .res_data_in  (tile_res[739:592]),
     .res_data_out (res_data[739:592])
   );
@@ -285,7 +290,7 @@ module mac_column (
 
   mac_tile u_tile_5 (
     .clk       (clk_tile[5]),
-    .rst_n     (datapath_rst_n),
+    .rst_n     (datapath_rst_n[5]),
     .cfg_rst_n (config_rst_n),
     .cfg_block (block_cfg[119:100]),
     .coef_we   (coef_we[11:10]),
@@ -303,7 +308,7 @@ module mac_column (
 
   mac_result_staging u_result_staging_5 (
     .clk          (clk),
-    .rst_n        (datapath_rst_n),
+    .rst_n        (datapath_rst_n[5]),
     .res_data_in  (tile_res[887:740]),
     .res_data_out (res_data[887:740])
   );
@@ -319,7 +324,7 @@ module mac_column (
 
   mac_tile u_tile_6 (
     .clk       (clk_tile[6]),
-    .rst_n     (datapath_rst_n),
+    .rst_n     (datapath_rst_n[6]),
     .cfg_rst_n (config_rst_n),
     .cfg_block (block_cfg[139:120]),
     .coef_we   (coef_we[13:12]),
@@ -337,7 +342,7 @@ module mac_column (
 
   mac_result_staging u_result_staging_6 (
     .clk          (clk),
-    .rst_n        (datapath_rst_n),
+    .rst_n        (datapath_rst_n[6]),
     .res_data_in  (tile_res[1035:888]),
     .res_data_out (res_data[1035:888])
   );
@@ -353,7 +358,7 @@ module mac_column (
 
   mac_tile u_tile_7 (
     .clk       (clk_tile[7]),
-    .rst_n     (datapath_rst_n),
+    .rst_n     (datapath_rst_n[7]),
     .cfg_rst_n (config_rst_n),
     .cfg_block (block_cfg[159:140]),
     .coef_we   (coef_we[15:14]),
@@ -371,7 +376,7 @@ module mac_column (
 
   mac_result_staging u_result_staging_7 (
     .clk          (clk),
-    .rst_n        (datapath_rst_n),
+    .rst_n        (datapath_rst_n[7]),
     .res_data_in  (tile_res[1183:1036]),
     .res_data_out (res_data[1183:1036])
   );
