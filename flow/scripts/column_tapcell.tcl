@@ -1,0 +1,37 @@
+# Taps, with the rows cut around the tiles
+
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# Every row piece needs a tap, short strip rows beside the tiles included
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set taps_at {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend taps_at $y $x
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set found 0
+  foreach x [expr {[dict exists $taps_at [$box yMin]] ? [dict get $taps_at [$box yMin]] : {}}] {
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    set inst [odb::dbInst_create $block $tap_master "column_tap_$added"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus FIXED
+    incr added
+  }
+}
+puts "column_tapcell: [llength [$block getRows]] row pieces, $added taps added to short rows"
