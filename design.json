@@ -55,9 +55,21 @@
       "tb/mac_column_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/fp_cases.hex"
+    ],
     "plusargs": [
-      "+test=virus"
+      "+test=virus",
+      "+test=fp32",
+      "+test=m27",
+      "+test=m18_m9",
+      "+test=fp16_bf16",
+      "+test=modes",
+      "+test=resets",
+      "+test=gates",
+      "+test=chain_wake",
+      "+test=ahb",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

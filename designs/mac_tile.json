@@ -43,9 +43,16 @@
       "tb/mac_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/fp_cases.hex"
+    ],
     "plusargs": [
-      "+test=virus"
+      "+test=virus",
+      "+test=integer",
+      "+test=float",
+      "+test=modes",
+      "+test=resets",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

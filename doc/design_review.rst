@@ -26,7 +26,8 @@ First review
      - high
      - The multiplier is built from sub-multipliers with their own Booth rows and output
        columns, kept apart in M9 and M18 and summed in M27 and for the fp32 significand.
-     - column bench ``virus`` (FIGURE products_9x9_per_cycle = 64) and the per-mode runs
+     - column bench ``virus`` (FIGURE products_9x9_per_cycle = 64), ``m27``, ``m18_m9`` and
+       ``fp16_bf16``
    * - R2
      - With signed A = D = -2^26 the 27-bit pre-adder sum wraps to 0, and so does unsigned
        2^26 + 2^26.
@@ -40,7 +41,7 @@ First review
      - The ``op_ctrl`` port gives each block 8 control bits a cycle, staged with the
        operands in every mode. The specification says how the coefficient replaces an
        operand in each mode.
-     - column bench ``coef`` (replacement on every cycle in every mode)
+     - column bench ``m27``, ``m18_m9`` and ``fp16_bf16`` (replacement on every cycle)
    * - R4
      - After a change from a floating-point to an integer mode, two results and two chain
        values would fall into one cycle. A configuration reset during fp traffic does the
@@ -54,14 +55,14 @@ First review
      - medium
      - One counting rule (edges from sampling to launch): 8 for integer and 10 for
        floating-point modes, plus 1 or 3 for each further block.
-     - every column bench run measures the latency of its mode
+     - column bench ``latency`` and tile bench ``latency`` (every mode, +1 and +3 a block)
    * - R6
      - A closed tile gate stops the tile's reset, its coefficient writes and a chain
        passing through it.
      - high
      - The gate opens for enabled blocks, for a chain that passes through, during either
        reset and one cycle after, and for a coefficient write due on the next edge.
-     - column bench ``resets`` and ``chain``
+     - column bench ``resets`` and ``gates``
    * - R7
      - A size bar of 48,000 cells let a tile three times the estimate pass.
      - medium
@@ -107,14 +108,16 @@ Second review
      - The gate stays open for 12 cycles after its enable condition last held. Operands that
        enter meanwhile are disabled, so they write zero results and change no sum, and the
        first operand after the block is enabled again starts a new sum.
-     - column bench ``drain``; tile bench ``drain``
+     - column bench ``gates``
    * - S2
      - Blocks 12 to 15 only pass the chain to a column stacked above, and the gate rule sees
        no user above block 11, so tiles 6 and 7 close and ``casc_out`` freezes.
      - high
-     - ``COLUMN_CFG.casc_out_en`` marks ``casc_out`` as used. The gate rule treats it as a
-       chain user above block 15.
-     - column bench ``chain``
+     - A tile stays clocked while any of its blocks is enabled or has ``casc_en``, whether or
+       not a block above reads the chain. A rule that looked for a chain user above (such as
+       a ``casc_out_en`` bit) still left stale chain values for some cycles when a user was
+       enabled later above gated pass-through tiles, which the testbench showed.
+     - column bench ``gates`` and ``chain_wake``
    * - S3
      - An integrator who puts the column's origin on a VDD bump centre shifts every bump
        25 um in x and y from the positions that the grid and the IR run used.

@@ -48,9 +48,8 @@ Cascade between columns
 
 ``casc_out`` of a column drives ``casc_in`` of the column above it by abutment. Its pins line
 up at the same x on the north and south edges. The two budgets add up to 1200 ps, more than a
-period, so the hop closes with a register at each end and no logic between. The lower column
-must set its ``COLUMN_CFG.casc_out_en`` whenever the column above adds its chain input, or the
-lower column may stop the clock of its upper tiles and hold ``casc_out``.
+period, so the hop closes with a register at each end and no logic between. Blocks of the
+lower column that only pass the chain on to the column above must have ``casc_en`` set.
 
 Pin order
 ---------

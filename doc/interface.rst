@@ -159,8 +159,7 @@ integer mode every valid operand sets
 where ``chain_in`` is the accumulator of the block below, or ``casc_in`` for block 0. An
 operand is *fresh* when the operand before it at the same block was disabled, discarded, or
 in another mode. So the first operand after a block is enabled, and after every mode change,
-starts a new sum. ``casc_out`` is the accumulator of block 15. It is defined only while
-``COLUMN_CFG.casc_out_en`` is 1.
+starts a new sum. ``casc_out`` is the accumulator of block 15.
 
 In a floating-point mode the accumulator takes {32'b0, R}, where R is the fp32 result below.
 Floating-point results are not accumulated; ``acc_en`` and ``acc_load`` are ignored.
@@ -300,8 +299,7 @@ The slave decodes ``ahb_haddr[11:0]``. Only word transfers at word addresses are
 address         name    access        contents
 ==============  ======  ============  ===============================================================
 0x000 + 4k      BLOCK_CFG[k]  RW      block k, k = 0 to 15
-0x040           COLUMN_CFG    RW      bit 0 ``casc_out_en``: the column above uses ``casc_out``
-0x044           INFO          RO      bits 4:0 ``COEF_DEPTH``, bits 12:8 number of blocks (16)
+0x040           INFO          RO      bits 4:0 ``COEF_DEPTH``, bits 12:8 number of blocks (16)
 0x400 + 64k     COEF[k][e]    WO      entry e of block k at 0x400 + 64k + 4e, bits 26:0
   + 4e
 ==============  ======  ============  ===============================================================
@@ -363,10 +361,8 @@ Clock gates
 
 Each tile has one clock gate in the top. It is open when any of these holds:
 
-* a block of the tile is enabled;
-* a block of the tile passes the chain to a block above that needs it. Block 15 is needed
-  when ``casc_out_en`` is 1, and block b below when block b+1 is needed and has ``casc_en``;
-  an enabled block is always needed;
+* a block of the tile is enabled or has ``casc_en``, so that a chain through disabled blocks
+  is valid from the first operand of a block above that is enabled later;
 * either reset is registered low;
 * a coefficient write to the tile is due on the next edge;
 * a BLOCK_CFG write to one of the tile's blocks has just ended its data phase, so that the

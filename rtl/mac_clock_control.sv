@@ -1,8 +1,7 @@
 // Clock selection and the eight tile clock gates of the column.
-// A tile's gate opens for the blocks that are enabled or that pass the chain to a block above
-// that needs it, around either reset, for a write to the tile, and for 12 cycles after the last of
-// these so that operands in flight drain. The enable comes from registers only, so it is stable
-// while the gate's latch is open.
+// A tile's gate opens for the blocks that are enabled or pass the chain, during either reset,
+// for a write to the tile, and for 12 cycles after the last of these so that operands in flight
+// drain. The enable comes from registers only, so it is stable while the gate's latch is open.
 
 module mac_clock_control (
   input  logic         fab_clk,
@@ -12,7 +11,6 @@ module mac_clock_control (
   input  logic         rst_n,
   input  logic         cfg_rst_n,
   input  logic [159:0] block_cfg,
-  input  logic         casc_out_en,
   input  logic [15:0]  block_written,
   input  logic [15:0]  coef_we,
   output logic         clk_root,
@@ -39,13 +37,12 @@ module mac_clock_control (
   // Either reset; the drain count keeps the gate open after its end
   assign in_reset = ~rst_n | ~cfg_rst_n;
 
-  // Chain users, from the top of the column down
+  // A block is clocked while it is enabled or passes the chain. A block with casc_en that only
+  // passes the chain stays clocked even when nothing above reads it, so that a chain becomes
+  // valid at once when a block above is enabled.
   always_comb begin
-    logic above;
-    above = casc_out_en;
-    for (int b = 15; b >= 0; b--) begin
-      needed[b] = block_cfg[10*b] | above;
-      above = needed[b] & block_cfg[10*b + 7];
+    for (int b = 0; b < 16; b++) begin
+      needed[b] = block_cfg[10*b] | block_cfg[10*b + 7];
     end
   end
 

@@ -43,7 +43,6 @@ module mac_column (
   logic          config_rst_n;
 
   logic [159:0]  block_cfg;
-  logic          casc_out_en;
   logic [15:0]   block_written;
   logic [15:0]   coef_we;
   logic [3:0]    coef_addr;
@@ -78,7 +77,6 @@ module mac_column (
     .rst_n         (control_rst_n),
     .cfg_rst_n     (config_rst_n),
     .block_cfg     (block_cfg),
-    .casc_out_en   (casc_out_en),
     .block_written (block_written),
     .coef_we       (coef_we),
     .clk_root      (clk),
@@ -102,7 +100,6 @@ module mac_column (
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .block_cfg     (block_cfg),
-    .casc_out_en   (casc_out_en),
     .block_written (block_written),
     .coef_we       (coef_we),
     .coef_addr     (coef_addr),

@@ -19,7 +19,6 @@ module mac_config #(
   output logic         ahb_hresp,
   output logic [31:0]  ahb_hrdata,
   output logic [159:0] block_cfg,
-  output logic         casc_out_en,
   output logic [15:0]  block_written,
   output logic [15:0]  coef_we,
   output logic [3:0]   coef_addr,
@@ -32,7 +31,6 @@ module mac_config #(
 
   logic        take;
   logic        is_block;
-  logic        is_column;
   logic        is_info;
   logic        is_coef;
   logic        refused;
@@ -40,7 +38,6 @@ module mac_config #(
   logic        data_valid;
   logic        data_write;
   logic        data_block;
-  logic        data_column;
   logic        data_info;
   logic        data_coef;
   logic [7:0]  data_word;
@@ -55,12 +52,11 @@ module mac_config #(
   // Address phase
   assign take = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign is_block = ahb_haddr[11:6] == 6'h00;
-  assign is_column = ahb_haddr[11:2] == 10'h010;
-  assign is_info = ahb_haddr[11:2] == 10'h011;
+  assign is_info = ahb_haddr[11:2] == 10'h010;
   assign is_coef = (ahb_haddr[11:10] == 2'b01) & ({1'b0, ahb_haddr[5:2]} < DEPTH_FIELD);
   assign refused = (ahb_hsize != 3'b010)
                  | (ahb_haddr[1:0] != 2'b00)
-                 | ~(is_block | is_column | is_info | is_coef)
+                 | ~(is_block | is_info | is_coef)
                  | (is_info & ahb_hwrite);
 
   // Data phase state
@@ -79,7 +75,6 @@ module mac_config #(
   always_ff @(posedge clk) begin
     data_write <= ahb_hwrite;
     data_block <= is_block;
-    data_column <= is_column;
     data_info <= is_info;
     data_coef <= is_coef;
     data_word <= ahb_haddr[9:2];
@@ -101,14 +96,6 @@ module mac_config #(
       end else if (write_now & data_block & (data_word[3:0] == 4'(k))) begin
         block_reg[k] <= ahb_hwdata[9:0];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      casc_out_en <= 1'b0;
-    end else if (write_now & data_column) begin
-      casc_out_en <= ahb_hwdata[0];
     end
   end
 
@@ -144,9 +131,6 @@ module mac_config #(
     read_value = '0;
     if (data_block) begin
       read_value[9:0] = block_reg[data_word[3:0]];
-    end
-    if (data_column) begin
-      read_value[0] = casc_out_en;
     end
     if (data_info) begin
       read_value = INFO_VALUE;

@@ -1,0 +1,663 @@
+// Self-checking testbench of one tile, driven as the top drives it
+`timescale 1ns/1ps
+
+module mac_tile_tb;
+  import mac_model_pkg::*;
+
+  logic         clk;
+  logic         rst_n;
+  logic         cfg_rst_n;
+  logic [19:0]  cfg_block;
+  logic [1:0]   coef_we;
+  logic [3:0]   coef_addr;
+  logic [26:0]  coef_data;
+  logic [191:0] op_data;
+  logic [15:0]  op_ctrl;
+  logic [147:0] res_data;
+  logic [63:0]  casc_in;
+  logic [63:0]  casc_out;
+  logic         scan_en;
+  logic [1:0]   scan_in;
+  logic [1:0]   scan_out;
+
+  mac_tile dut (.*);
+
+  localparam int GEN_ZERO = 0;
+  localparam int GEN_RANDOM = 1;
+  localparam int GEN_INT = 2;
+  localparam int GEN_FP32 = 3;
+  localparam int GEN_FP16 = 4;
+  localparam int GEN_BF16 = 5;
+  localparam int GEN_CASES = 6;
+
+  localparam int RING = 8;
+  localparam int MAX_CASES = 256;
+
+  // tile latency: the column's less the top's operand and result staging
+  localparam int LATENCY_INT = 6;
+  localparam int LATENCY_FP = 8;
+
+  real period_ns;
+  string test;
+  int cycle;
+  bit failed;
+  int keep_going;
+  mac_tile_model model;
+
+  int gen_kind [2];
+  logic [9:0] cfg [2];
+  int stride;
+  int coef_use_pct;
+  int special_pct;
+  int ctrl_random;
+  logic [7:0] ctrl_fixed;
+  int casc_in_kind;
+  int coef_write_pct;
+  int cfg_random_pct;
+  bit stimulus_on;
+
+  logic [95:0] slot_op [RING][2];
+  logic [7:0] slot_ctrl [RING][2];
+
+  logic [31:0] case_words [MAX_CASES * 6];
+  int case_count;
+  int case_next [2];
+  int case_mode;
+
+  int impulse_block;
+  logic [95:0] impulse_op;
+
+  longint products_checked;
+  int window_cycles;
+  bit window_open;
+  int measure_start;
+  int first_result [2];
+  bit measuring;
+
+  // Helpers
+
+  function automatic logic [26:0] pattern(int width);
+    logic [63:0] value;
+    case ($urandom_range(0, 9))
+      0: value = 0;
+      1: value = 1;
+      2: value = '1;
+      3: value = 64'd1 << (width - 1);
+      4: value = (64'd1 << (width - 1)) - 1;
+      5: value = 64'd1 << (width - 2);
+      6: value = (64'd1 << (width - 2)) - 1;
+      7: value = (64'd3 << (width - 2));
+      default: value = {$urandom, $urandom};
+    endcase
+    return 27'(value & ((64'd1 << width) - 1));
+  endfunction
+
+  function automatic logic [95:0] random96();
+    return {$urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [31:0] fp32_value();
+    logic [31:0] specials [10];
+    specials = '{32'h0, 32'h80000000, 32'h00000001 | ($urandom & 32'h007FFFFF), 32'h7F800000, 32'hFF800000,
+                 32'h7FC00000, 32'h7F800001, 32'h7F7FFFFF, 32'h00800000, 32'h80800000};
+    if ($urandom_range(0, 99) < special_pct)
+      return specials[$urandom_range(0, 9)];
+    return {1'($urandom), 8'($urandom_range(112, 142)), 23'($urandom)};
+  endfunction
+
+  function automatic logic [15:0] half_value(bit brain);
+    logic [15:0] specials [10];
+    if (brain)
+      specials = '{16'h0, 16'h8000, 16'h0001, 16'h007F, 16'h7F80, 16'hFF80, 16'h7FC0, 16'h7F81, 16'h7F7F, 16'h0080};
+    else
+      specials = '{16'h0, 16'h8000, 16'h0001, 16'h03FF, 16'h7C00, 16'hFC00, 16'h7E00, 16'h7C01, 16'h7BFF, 16'h0400};
+    if ($urandom_range(0, 99) < special_pct)
+      return specials[$urandom_range(0, 9)];
+    if (brain)
+      return {1'($urandom), 8'($urandom_range(112, 142)), 7'($urandom)};
+    return {1'($urandom), 5'($urandom_range(8, 22)), 10'($urandom)};
+  endfunction
+
+  function automatic logic [95:0] int_operand();
+    logic [95:0] op;
+    op = random96();
+    if ($urandom_range(0, 9) < 7) begin
+      op[26:0] = pattern(27);
+      op[53:27] = pattern(27);
+      op[80:54] = pattern(27);
+      if ($urandom_range(0, 1)) begin
+        op[25:0] = 26'(pattern(26));
+        op[79:54] = 26'(pattern(26));
+      end
+    end
+    if ($urandom_range(0, 9) < 4) begin
+      op[17:0] = 18'(pattern(18));
+      op[36:18] = 19'(pattern(19));
+      op[54:37] = 18'(pattern(18));
+      op[73:55] = 19'(pattern(19));
+    end
+    if ($urandom_range(0, 9) < 4) begin
+      for (int i = 0; i < 8; i++)
+        op[9*i +: 9] = 9'(pattern(9));
+    end
+    return op;
+  endfunction
+
+  function automatic logic [95:0] generate_op(int k);
+    logic [95:0] op;
+    int n;
+    case (gen_kind[k])
+      GEN_ZERO: op = 0;
+      GEN_RANDOM: op = random96();
+      GEN_INT: op = int_operand();
+      GEN_FP32: op = {fp32_value(), fp32_value(), fp32_value()};
+      GEN_FP16: op = {fp32_value(), half_value(0), half_value(0), half_value(0), half_value(0)};
+      GEN_BF16: op = {fp32_value(), half_value(1), half_value(1), half_value(1), half_value(1)};
+      GEN_CASES: begin
+        op = 0;
+        n = case_next[k];
+        while (n < case_count && case_words[6*n] != 32'(case_mode))
+          n = n + 2;
+        if (n < case_count) begin
+          op = {case_words[6*n + 1], case_words[6*n + 2], case_words[6*n + 3]};
+          case_next[k] = n + 2;
+        end else begin
+          case_next[k] = n;
+        end
+      end
+      default: op = 0;
+    endcase
+    return op;
+  endfunction
+
+  function automatic logic [7:0] generate_ctrl();
+    logic [7:0] ctrl;
+    ctrl = ctrl_fixed;
+    if (ctrl_random) begin
+      ctrl = 8'($urandom);
+      ctrl[4] = ($urandom_range(0, 99) < coef_use_pct);
+    end
+    return ctrl;
+  endfunction
+
+  function automatic logic [9:0] block_cfg(bit en, int mode, bit sign_a, bit sign_b, bit preadd_en, bit casc_en,
+                                           bit acc_en, bit res_sel);
+    return {res_sel, acc_en, casc_en, preadd_en, sign_b, sign_a, 3'(mode), en};
+  endfunction
+
+  function automatic logic [9:0] random_cfg(int mode);
+    logic [9:0] value;
+    value = 10'($urandom);
+    value[3:1] = 3'(mode);
+    return value;
+  endfunction
+
+  function automatic int gen_for_mode(int mode);
+    case (mode)
+      0, 1, 2: return GEN_INT;
+      3: return GEN_FP32;
+      4: return GEN_FP16;
+      default: return GEN_BF16;
+    endcase
+  endfunction
+
+  task automatic fail(string message);
+    if (!failed || keep_going > 0)
+      $display("BENCH FAIL cycle %0d test %s: %s", cycle, test, message);
+    failed = 1;
+    if (keep_going > 0)
+      keep_going--;
+    else
+      $finish;
+  endtask
+
+  // Clock
+
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  task automatic tick(int n = 1);
+    repeat (n) @(posedge clk);
+    #(period_ns / 8.0);
+  endtask
+
+  always @(posedge clk) begin
+    model.step(rst_n, cfg_rst_n, cfg_block, coef_we, coef_addr, coef_data, op_data, op_ctrl, casc_in);
+    cycle = cycle + 1;
+  end
+
+  // Drivers: the top's registers change right after the edge
+  always @(posedge clk) begin
+    int index;
+    #(period_ns / 4.0);
+    for (int k = 0; k < 2; k++) begin
+      slot_op[cycle % RING][k] = stimulus_on ? generate_op(k) : 96'h0;
+      slot_ctrl[cycle % RING][k] = stimulus_on ? generate_ctrl() : ctrl_fixed;
+      index = cycle - k * stride;
+      if (index < 0) begin
+        op_data[96*k +: 96] = 0;
+        op_ctrl[8*k +: 8] = 0;
+      end else begin
+        op_data[96*k +: 96] = slot_op[index % RING][k];
+        op_ctrl[8*k +: 8] = slot_ctrl[index % RING][k];
+      end
+    end
+    if (impulse_block >= 0) begin
+      op_data[96*impulse_block +: 96] = impulse_op;
+      op_ctrl[8*impulse_block +: 8] = 0;
+      impulse_block = -1;
+    end
+    case (casc_in_kind)
+      0: casc_in = 0;
+      1: casc_in = {$urandom, $urandom};
+      default: casc_in = {$urandom, fp32_value()};
+    endcase
+    for (int k = 0; k < 2; k++)
+      if ($urandom_range(0, 99) < cfg_random_pct) begin
+        cfg[k] = random_cfg($urandom_range(0, 5));
+        gen_kind[k] = gen_for_mode(cfg[k][3:1]);
+      end
+    cfg_block = {cfg[1], cfg[0]};
+    scan_in = 2'($urandom);
+    coef_addr = 4'($urandom_range(0, COEF_DEPTH - 1));
+    coef_data = 27'($urandom);
+    if ($urandom_range(0, 99) < coef_write_pct) begin
+      coef_we = $urandom_range(0, 1) ? 2'b01 : 2'b10;
+      coef_data = pattern(27);
+    end else begin
+      coef_we = 0;
+      coef_addr = 4'($urandom);
+    end
+  end
+
+  // Checker
+  always @(posedge clk) begin
+    logic [73:0] got;
+    logic [73:0] expected;
+    int products;
+    #(period_ns * 0.75);
+    if (model_errors != 0)
+      fail("reference model reported an inconsistency");
+    if (model.defined) begin
+      products = 0;
+      for (int k = 0; k < 2; k++) begin
+        got = res_data[74*k +: 74];
+        expected = (k == 0) ? model.lo.res : model.hi.res;
+        if (got !== expected) begin
+          $display("  integer slot: %s", (k == 0) ? model.lo.describe(INT_RES) : model.hi.describe(INT_RES));
+          $display("  float slot:   %s", (k == 0) ? model.lo.describe(FP_RES) : model.hi.describe(FP_RES));
+          fail($sformatf("res_data block %0d expected %h got %h", k, expected, got));
+        end
+        if (((k == 0) ? model.lo.res_kind : model.hi.res_kind) == KIND_M9)
+          products += 4;
+      end
+      if (casc_out !== model.casc_out()) begin
+        $display("  integer slot: %s", model.hi.describe(INT_ACC));
+        $display("  float slot:   %s", model.hi.describe(FP_ACC));
+        fail($sformatf("casc_out expected %h got %h", model.casc_out(), casc_out));
+      end
+      if (window_open) begin
+        products_checked += products;
+        window_cycles++;
+      end
+      if (measuring)
+        for (int k = 0; k < 2; k++)
+          if (first_result[k] < 0 && res_data[74*k +: 74] != 0)
+            first_result[k] = cycle - measure_start;
+    end
+  end
+
+  initial begin
+    #1;
+    #(period_ns * 20000.0);
+    fail("watchdog: the run did not finish");
+  end
+
+  // Sequence helpers
+
+  task automatic set_cfg(int k, logic [9:0] value);
+    cfg[k] = value;
+    gen_kind[k] = gen_for_mode(value[3:1]);
+    stride = (value[3:1] >= 3) ? 3 : 1;
+  endtask
+
+  task automatic write_coefficient(int k, int entry, logic [26:0] value);
+    force_coef = 1;
+    forced_we = 2'b01 << k;
+    forced_addr = 4'(entry);
+    forced_data = value;
+    tick();
+    force_coef = 0;
+  endtask
+
+  bit force_coef;
+  logic [1:0] forced_we;
+  logic [3:0] forced_addr;
+  logic [26:0] forced_data;
+
+  always @(posedge clk) begin
+    #(period_ns * 0.3);
+    if (force_coef) begin
+      coef_we = forced_we;
+      coef_addr = forced_addr;
+      coef_data = forced_data;
+    end
+  end
+
+  task automatic load_coefficients();
+    for (int k = 0; k < 2; k++)
+      for (int e = 0; e < COEF_DEPTH; e++)
+        write_coefficient(k, e, pattern(27));
+  endtask
+
+  task automatic start_traffic();
+    stimulus_on = 1;
+    ctrl_random = 1;
+  endtask
+
+  task automatic stop_traffic();
+    stimulus_on = 0;
+    ctrl_random = 0;
+    ctrl_fixed = 0;
+    casc_in_kind = 0;
+    coef_write_pct = 0;
+    cfg_random_pct = 0;
+  endtask
+
+  // Tests
+
+  task automatic test_virus();
+    set_cfg(0, block_cfg(1, 2, 1, 0, 0, 1, 1, 1));
+    set_cfg(1, block_cfg(1, 2, 0, 1, 0, 1, 1, 1));
+    gen_kind[0] = GEN_RANDOM;
+    gen_kind[1] = GEN_RANDOM;
+    casc_in_kind = 1;
+    coef_use_pct = 0;
+    start_traffic();
+    tick(10);
+    window_open = 1;
+    tick(2000);
+    window_open = 0;
+    stop_traffic();
+    tick(20);
+    if (window_cycles == 0)
+      fail("no cycle with 8 products");
+    $display("FIGURE products_9x9_per_cycle %0d", products_checked / window_cycles);
+    if (products_checked / window_cycles != 8)
+      fail("fewer than 8 products a cycle");
+  endtask
+
+  task automatic test_integer();
+    load_coefficients();
+    casc_in_kind = 1;
+    coef_use_pct = 50;
+    coef_write_pct = 30;
+    start_traffic();
+    for (int phase = 0; phase < 24; phase++) begin
+      set_cfg(0, random_cfg(phase % 3) | 10'h1);
+      set_cfg(1, random_cfg((phase / 3) % 3) | 10'h1);
+      tick(40);
+    end
+    // coefficients on every cycle, and a write meeting a read of the same entry
+    coef_use_pct = 100;
+    coef_write_pct = 60;
+    tick(200);
+    coef_write_pct = 0;
+    ctrl_random = 0;
+    ctrl_fixed = 8'h15;
+    tick(4);
+    write_coefficient(0, 5, 27'h5555555);
+    write_coefficient(0, 5, 27'h2AAAAAA);
+    tick(2);
+    write_coefficient(1, 5, 27'h7FFFFFF);
+    tick(20);
+    stop_traffic();
+    tick(20);
+  endtask
+
+  task automatic test_float();
+    // directed cases, t from c
+    for (int mode = 3; mode <= 5; mode++) begin
+      set_cfg(0, block_cfg(1, mode, 0, 0, 0, 0, 0, 0));
+      set_cfg(1, block_cfg(1, mode, 0, 0, 0, 0, 0, 0));
+      gen_kind[0] = GEN_CASES;
+      gen_kind[1] = GEN_CASES;
+      case_next[0] = 0;
+      case_next[1] = 1;
+      case_mode = mode;
+      stimulus_on = 1;
+      tick(case_count / 2 + 4);
+      stimulus_on = 0;
+      tick(16);
+    end
+    load_coefficients();
+    special_pct = 6;
+    casc_in_kind = 2;
+    coef_use_pct = 30;
+    coef_write_pct = 20;
+    start_traffic();
+    for (int phase = 0; phase < 18; phase++) begin
+      set_cfg(0, random_cfg(3 + phase % 3) | 10'h1);
+      set_cfg(1, random_cfg(3 + (phase / 3) % 3) | 10'h1);
+      tick(50);
+    end
+    coef_use_pct = 100;
+    tick(100);
+    stop_traffic();
+    tick(30);
+  endtask
+
+  task automatic test_modes();
+    load_coefficients();
+    casc_in_kind = 2;
+    special_pct = 2;
+    coef_use_pct = 20;
+    start_traffic();
+    // a new configuration on any cycle, both classes, enabled or not
+    for (int pct = 5; pct <= 80; pct = pct * 2) begin
+      cfg_random_pct = pct;
+      tick(150);
+    end
+    cfg_random_pct = 0;
+    // chain passed through both blocks while disabled, integer then floating point
+    set_cfg(0, block_cfg(0, 1, 0, 0, 0, 1, 1, 0));
+    set_cfg(1, block_cfg(0, 2, 0, 0, 0, 1, 1, 0));
+    casc_in_kind = 1;
+    tick(30);
+    set_cfg(0, block_cfg(0, 4, 0, 0, 0, 1, 1, 0));
+    set_cfg(1, block_cfg(0, 3, 0, 0, 0, 1, 1, 0));
+    casc_in_kind = 2;
+    tick(30);
+    // disabled with operands in flight
+    set_cfg(0, block_cfg(1, 3, 0, 0, 0, 1, 1, 0));
+    set_cfg(1, block_cfg(1, 3, 0, 0, 0, 1, 1, 0));
+    tick(20);
+    set_cfg(0, block_cfg(0, 3, 0, 0, 0, 0, 1, 0));
+    set_cfg(1, block_cfg(0, 3, 0, 0, 0, 0, 1, 0));
+    tick(30);
+    stop_traffic();
+    tick(30);
+  endtask
+
+  task automatic test_resets();
+    load_coefficients();
+    casc_in_kind = 1;
+    coef_use_pct = 40;
+    set_cfg(0, block_cfg(1, 0, 1, 1, 1, 1, 1, 0));
+    set_cfg(1, block_cfg(1, 2, 0, 1, 0, 1, 1, 1));
+    start_traffic();
+    tick(30);
+    // rst_n alone, shortest pulse, operands on every cycle
+    rst_n = 0;
+    tick(3);
+    rst_n = 1;
+    tick(30);
+    // rst_n during floating-point traffic
+    set_cfg(0, block_cfg(1, 3, 0, 0, 0, 1, 0, 0));
+    set_cfg(1, block_cfg(1, 4, 0, 0, 0, 1, 0, 0));
+    casc_in_kind = 2;
+    tick(30);
+    rst_n = 0;
+    tick(5);
+    rst_n = 1;
+    // the first operand taken after the reset is of the integer class; the reset cleared
+    // the floating-point history, so it is not discarded
+    tick(2);
+    set_cfg(0, block_cfg(1, 2, 1, 0, 0, 1, 1, 1));
+    tick(30);
+    // configuration reset during floating-point traffic: the top clears cfg_block with it
+    cfg_rst_n = 0;
+    cfg[0] = 0;
+    cfg[1] = 0;
+    tick(3);
+    cfg_rst_n = 1;
+    // enabled right after, using the cleared bank, and a coefficient written on the
+    // second edge after the reset ends
+    set_cfg(0, block_cfg(1, 2, 1, 1, 0, 1, 0, 1));
+    set_cfg(1, block_cfg(1, 3, 0, 0, 0, 0, 0, 0));
+    coef_use_pct = 100;
+    tick(1);
+    write_coefficient(1, 3, 27'h5F3C0A1);
+    tick(30);
+    write_coefficient(0, 2, 27'h1234567);
+    tick(30);
+    // configuration reset during integer traffic
+    set_cfg(0, block_cfg(1, 1, 1, 0, 0, 1, 1, 0));
+    set_cfg(1, block_cfg(1, 0, 0, 1, 1, 1, 1, 0));
+    coef_use_pct = 50;
+    tick(20);
+    cfg_rst_n = 0;
+    cfg[0] = 0;
+    cfg[1] = 0;
+    tick(4);
+    cfg_rst_n = 1;
+    set_cfg(0, block_cfg(1, 1, 1, 0, 0, 1, 1, 0));
+    tick(30);
+    stop_traffic();
+    tick(30);
+  endtask
+
+  function automatic logic [95:0] impulse_for(int mode);
+    logic [95:0] op;
+    op = 0;
+    if (mode == 3)
+      op = {32'h0, 32'h3F800000, 32'h40000000};
+    else if (mode == 4)
+      op = {32'h0, 16'h0, 16'h0, 16'h3C00, 16'h3C00};
+    else if (mode == 5)
+      op = {32'h0, 16'h0, 16'h0, 16'h3F80, 16'h3F80};
+    else
+      for (int i = 0; i < 10; i++)
+        op[9*i] = 1'b1;
+    return op;
+  endfunction
+
+  task automatic test_latency();
+    int expected;
+    for (int mode = 0; mode <= 5; mode++) begin
+      set_cfg(0, block_cfg(1, mode, 0, 0, 0, 1, 0, 0));
+      set_cfg(1, block_cfg(1, mode, 0, 0, 0, 1, 0, 0));
+      tick(20);
+      first_result[0] = -1;
+      first_result[1] = -1;
+      impulse_block = 0;
+      impulse_op = impulse_for(mode);
+      measure_start = cycle + 1;
+      measuring = 1;
+      tick(20);
+      measuring = 0;
+      expected = (mode >= 3) ? LATENCY_FP : LATENCY_INT;
+      $display("tile latency mode %0d: block 2k %0d, block 2k+1 %0d (specified %0d and %0d)", mode,
+               first_result[0], first_result[1], expected, expected + ((mode >= 3) ? 3 : 1));
+      if (first_result[0] != expected || first_result[1] != expected + ((mode >= 3) ? 3 : 1))
+        fail($sformatf("latency of mode %0d differs", mode));
+    end
+  endtask
+
+  initial begin
+    model = new();
+    model_errors = 0;
+    failed = 0;
+    cycle = 0;
+    stride = 1;
+    coef_use_pct = 0;
+    special_pct = 0;
+    ctrl_random = 0;
+    ctrl_fixed = 0;
+    casc_in_kind = 0;
+    coef_write_pct = 0;
+    cfg_random_pct = 0;
+    stimulus_on = 0;
+    impulse_block = -1;
+    impulse_op = 0;
+    products_checked = 0;
+    window_cycles = 0;
+    window_open = 0;
+    measuring = 0;
+    measure_start = 0;
+    case_mode = 0;
+    force_coef = 0;
+    forced_we = 0;
+    forced_addr = 0;
+    forced_data = 0;
+    for (int k = 0; k < 2; k++) begin
+      gen_kind[k] = GEN_ZERO;
+      cfg[k] = 0;
+      case_next[k] = k;
+      first_result[k] = -1;
+    end
+    for (int i = 0; i < RING; i++)
+      for (int k = 0; k < 2; k++) begin
+        slot_op[i][k] = 0;
+        slot_ctrl[i][k] = 0;
+      end
+    rst_n = 0;
+    cfg_rst_n = 0;
+    cfg_block = 0;
+    coef_we = 0;
+    coef_addr = 0;
+    coef_data = 0;
+    op_data = 0;
+    op_ctrl = 0;
+    casc_in = 0;
+    scan_en = 0;
+    scan_in = 0;
+    if (!$value$plusargs("keep_going=%d", keep_going))
+      keep_going = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "virus";
+
+    for (int i = 0; i < MAX_CASES * 6; i++)
+      case_words[i] = 32'hFFFFFFFF;
+    $readmemh("tests/cases/fp_cases.hex", case_words);
+    case_count = 0;
+    while (case_count < MAX_CASES && case_words[6 * case_count] != 32'hFFFFFFFF)
+      case_count++;
+    if (case_count < 10)
+      fail("directed floating-point cases not read");
+
+    tick(4);
+    rst_n = 1;
+    cfg_rst_n = 1;
+    tick(2);
+    case (test)
+      "virus": test_virus();
+      "integer": test_integer();
+      "float": test_float();
+      "modes": test_modes();
+      "resets": test_resets();
+      "latency": test_latency();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    tick(5);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
