@@ -1,0 +1,40 @@
+# mac_tile in the layout flow: the functional constraints with scan_en left free. Times in ps.
+
+# Fabric clock
+create_clock -name fab_clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Port drivers and loads. Views of the tile are written with port_drivers set to 0, because a driving
+# cell on clk would be counted into every arc of the model.
+if {![info exists ::port_drivers] || $::port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set fab [at_mean_arrival fab_clk]
+
+# Operands, configuration, coefficient writes and resets, from the top's registers beside the west edge
+set from_top [get_ports {op_data[*] op_ctrl[*] cfg_block[*] coef_we[*] coef_addr[*] coef_data[*] rst_n cfg_rst_n}]
+set_input_delay {*}$fab -max 400 $from_top
+set_input_delay {*}$fab -min 0 $from_top
+
+# Results, to the top's result staging beside the east edge
+set_output_delay {*}$fab -max 400 [get_ports {res_data[*]}]
+set_output_delay {*}$fab -min 0 [get_ports {res_data[*]}]
+
+# Cascade, from and to the neighbouring tiles across the channel
+set_input_delay {*}$fab -max 300 [get_ports {casc_in[*]}]
+set_input_delay {*}$fab -min 0 [get_ports {casc_in[*]}]
+set_output_delay {*}$fab -max 900 [get_ports {casc_out[*]}]
+set_output_delay {*}$fab -min 0 [get_ports {casc_out[*]}]
+
+# Scan ports. The enable is free and timed at the fabric clock, so it gets a buffer tree and the
+# chains get hold repair on the same clock tree that shift uses.
+set_input_delay {*}$fab -max 400 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$fab -min 0 [get_ports {scan_in[*] scan_en}]
+set_output_delay {*}$fab -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$fab -min 0 [get_ports {scan_out[*]}]

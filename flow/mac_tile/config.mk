@@ -1,0 +1,53 @@
+# mac_tile, the two-block tile of the multiply-accumulate column
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TILE_BUILD ?= $(PROJECT_ROOT)/build/mac_tile
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = mac_tile
+export DESIGN_NICKNAME = mac_tile
+export NUM_CORES = 8
+
+# Netlist and constraints
+export VERILOG_FILES = $(TILE_BUILD)/synth/mac_tile.v
+export SYNTH_NETLIST_FILES = $(TILE_BUILD)/synth/mac_tile.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mac_tile_flow.sdc
+export TILE_SDC = $(SDC_FILE)
+
+# Libraries: regular and low threshold, repaired at the slow and the fast corner
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan: outline from the netlist at the starting utilization, pins by port name
+export TILE_UTILIZATION = 0.54
+export OUTLINE_FILE = $(TILE_BUILD)/outline.mk
+-include $(OUTLINE_FILE)
+export TILE_CHAIN_X = 0.72
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/tile_scan_swap.tcl
+
+# Power grid
+export TILE_M5_PITCH = 5.4
+export TILE_M6_PITCH = 10.8
+export PDN_TCL = $(FLOW_SCRIPTS)/tile_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/tile_supply_pins.tcl
+
+# Routing layers: signals on M2 to M6, the tree on M4 to M6
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/tile_route_layers.tcl
+
+# Placement; the chains are stitched after the first global placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/tile_scan_stitch.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/tile_cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
