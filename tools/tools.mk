@@ -1,0 +1,79 @@
+# Tools of the build: gatesyn synthesizes, laypnr runs the OpenROAD flow scripts' steps.
+# Included by the project's Makefile; also usable alone (make -f tools/tools.mk TARGET).
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_ROOT ?= $(PROJECT_ROOT)/build
+NUM_CORES ?= 8
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+
+# Tile run folder; variants go to build/mac_tile_NAME
+TILE_RUN ?= mac_tile
+TILE_BUILD = $(BUILD_ROOT)/$(TILE_RUN)
+TILE_NETLIST = $(TILE_BUILD)/synth/mac_tile.v
+TILE_SOURCES ?= $(PROJECT_ROOT)/designs/mac_tile.json
+TILE_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+
+# The platform's list of barred cells is replaced on the command line, because the platform
+# overwrites the design's. DFFHQx4 has no scan twin, and the scan flops themselves stay free for sizing.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* *DFFHQx4* *DFFLQx4* DFFASRHQN* SDFL*
+
+TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/mac_tile/base
+
+# Without -o on the copied netlist, every call of the flow would redo every stage
+# (a new netlist removes them, so the flow starts again from it)
+TILE_KEEP = $(foreach file,$(shell ls $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc 2>/dev/null),-o $(file))
+
+TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(TILE_KEEP) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/mac_tile/config.mk \
+  PROJECT_ROOT=$(PROJECT_ROOT) TILE_BUILD=$(TILE_BUILD) \
+  WORK_HOME=$(TILE_BUILD)/flow \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+.PHONY: tile-synth tile-outline tile-place tile-cts tile-route tile-final
+
+$(TILE_NETLIST): $(TILE_SOURCES) $(TILE_RTL) $(PROJECT_ROOT)/constraints/mac_tile_flow.sdc $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(dir $@)
+	cd $(PROJECT_ROOT) && NUM_CORES=$(NUM_CORES) $(GATESYN) tools/synth.tcl mac_tile $(dir $@) \
+	  constraints/mac_tile_flow.sdc $(TILE_SOURCES) > $(dir $@)/synth.log 2>&1
+	rm -f $(TILE_RESULTS)/1_*
+
+tile-synth: $(TILE_NETLIST)
+
+$(TILE_BUILD)/outline.mk: $(TILE_NETLIST) $(PROJECT_ROOT)/flow/scripts/tile_outline.tcl
+	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/tile_outline.tcl RUN_LOG_NAME_STEM=outline
+
+tile-outline: $(TILE_BUILD)/outline.mk
+
+tile-place: $(TILE_BUILD)/outline.mk
+	$(TILE_FLOW) place
+
+tile-cts:
+	$(TILE_FLOW) cts
+
+tile-route:
+	$(TILE_FLOW) route
+
+tile-final:
+	$(TILE_FLOW) finish
+
+# Timing of a saved stage: make -f tools/tools.mk tile-report REPORT_STAGE=3_place
+REPORT_STAGE ?= 3_place
+tile-report:
+	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_timing REPORT_STAGE=$(REPORT_STAGE)
+
+# A saved stage as DEF: make -f tools/tools.mk tile-def DEF_STAGE=3_place
+DEF_STAGE ?= 3_place
+tile-def:
+	mkdir -p $(TILE_BUILD)/def
+	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_stage_def.tcl \
+	  RUN_LOG_NAME_STEM=$(DEF_STAGE)_def DEF_STAGE=$(DEF_STAGE) DEF_FILE=$(TILE_BUILD)/def/$(DEF_STAGE).def
+
+# Hand-off views of the routed tile: one session for each corner
+TILE_VIEWS = $(TILE_BUILD)/views
+tile-views:
+	mkdir -p $(TILE_VIEWS)
+	$(foreach corner,SS TT FF,$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/tile_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(TILE_VIEWS) &&) true
