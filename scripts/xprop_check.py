@@ -47,7 +47,14 @@ def main():
     else:
         if len(arguments.sources) != 1 or not arguments.sources[0].endswith(".f"):
             fail("give the RTL as one file list (.f)")
-        listing = os.path.abspath(arguments.sources[0])
+        # The RTL instantiates kit cells (clock gate and clock mux), so their models come first
+        import scan_shift_sim
+        models = scan_shift_sim.cell_models(arguments.models, work)
+        listing = os.path.join(work, "rtl.f")
+        with open(arguments.sources[0]) as stream:
+            rtl = [os.path.join(ROOT, line.strip()) for line in stream if line.strip()]
+        with open(listing, "w") as stream:
+            stream.write("\n".join([models] + rtl) + "\n")
         extra = []
 
     log = os.path.join(work, "xprop.log")

@@ -1,0 +1,93 @@
+# Multiply-accumulate column: RTL checks, both layout levels, sign-off and hand-off views.
+# `make test` is the check that runs on every landing; `make signoff` rebuilds everything.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+include tools/column.mk
+include tests/cases/own_checks.mk
+
+SIGNOFF ?= signoff
+CI_OUT = build/ci
+TILE_OUT = build/signoff/mac_tile
+COLUMN_OUT = build/signoff/mac_column
+FUNC_SDC = constraints/mac_column_func.sdc
+RTL_LIST = $(CI_OUT)/rtl.f
+TILE_PLACED_DEF = $(TILE_BUILD)/def/3_place.def
+
+# Results of each step go to a log; the step fails on a verdict other than the one expected
+run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run $(1) > $(CI_OUT)/$(2).log 2>&1; status=$$?; \
+  tail -3 $(CI_OUT)/$(2).log; test $$status -eq 0 && grep -q "$(3)" $(CI_OUT)/$(2).log
+
+.PHONY: test print-test-steps fp-cases rtl-list xprop bench-tile bench-column early-tile early-column \
+        tile-placed-def tile-floorplan-check tile-equiv signoff signoff-tile signoff-column \
+        own-checks views picture clean
+
+TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-slvt case-ir-maps bench-tile bench-column \
+  tile-placed-def tile-floorplan-check tile-equiv early-tile early-column
+
+test: $(TEST_STEPS)
+	@echo "make test: every step passed"
+
+print-test-steps:
+	@echo $(TEST_STEPS)
+
+# Floating-point cases against exact arithmetic
+fp-cases:
+	python3 tests/check_fp_cases.py tests/cases/fp_cases.hex
+
+# Four-state simulation: no control output unknown after reset
+rtl-list:
+	mkdir -p $(CI_OUT)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(RTL_LIST)
+
+xprop: rtl-list
+	python3 scripts/xprop_check.py $(RTL_LIST) --work $(CI_OUT)/xprop
+
+case-xprop: rtl-list
+
+# Testbenches and mutants on the RTL, at each level
+bench-tile:
+	$(call run_signoff,signoff/mac_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile_bench,tile_bench,SIGNOFF PARTIAL)
+
+bench-column:
+	$(call run_signoff,signoff/mac_column.toml --only lock,design,bench,mutants --out $(CI_OUT)/column_bench,column_bench,SIGNOFF PARTIAL)
+
+# The tile through global and detailed placement, held to its floorplan, and proved equal to the RTL
+tile-placed-def: tile-place
+	$(MAKE) tile-def DEF_STAGE=3_place
+
+tile-floorplan-check: tile-placed-def
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl -def $(TILE_PLACED_DEF) \
+	  -config flow/mac_tile/config.mk > $(CI_OUT)/floorplan_check.log 2>&1 || (tail -20 $(CI_OUT)/floorplan_check.log; exit 1)
+	tail -2 $(CI_OUT)/floorplan_check.log
+
+early-tile: tile-placed-def
+	$(call run_signoff,signoff/mac_tile.toml --early $(TILE_PLACED_DEF),early_tile,SIGNOFF PARTIAL)
+
+early-column: column-synth
+	$(call run_signoff,signoff/mac_column.toml --early $(COLUMN_NETLIST),early_column,SIGNOFF PARTIAL)
+
+# Full rebuild of both levels and the whole sign-off, tile first
+signoff: signoff-tile signoff-column own-checks
+
+signoff-tile:
+	$(MAKE) tile-place tile-cts tile-route tile-final tile-def DEF_STAGE=6_final tile-views
+	$(SIGNOFF) run signoff/mac_tile.toml --out $(TILE_OUT)
+
+signoff-column:
+	$(MAKE) column-final
+	$(SIGNOFF) run signoff/mac_column.toml --out $(COLUMN_OUT)
+
+own-checks:
+	python3 scripts/flat_timing.py $(FLAT_INPUTS) --sdc func=constraints/mac_column_func.sdc \
+	  --sdc shift=constraints/mac_column_shift.sdc --out build/own_checks/flat
+	python3 scripts/flat_timing.py --task skew $(FLAT_INPUTS) --sdc func=constraints/mac_column_func.sdc \
+	  --out build/own_checks/skew
+	python3 scripts/slvt_share.py tile=$(TILE_OUT)/layout/final.v column=$(COLUMN_OUT)/layout/final.v
+	python3 scripts/ir_maps.py $(COLUMN_OUT)/ir --out build/own_checks/ir_column
+	python3 scripts/ir_maps.py $(TILE_OUT)/ir --out build/own_checks/ir_tile
+
+clean:
+	rm -rf build/ci build/mac_tile build/mac_column build/signoff build/own_checks
