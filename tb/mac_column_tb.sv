@@ -41,6 +41,7 @@ module mac_column_tb;
   localparam int GEN_BF16 = 5;
   localparam int GEN_CASES = 6;
   localparam int GEN_DIRECTED = 7;
+  localparam int GEN_CANCEL = 8;
 
   localparam int RING = 64;
   localparam int MAX_CASES = 256;
@@ -154,6 +155,73 @@ module mac_column_tb;
     return {1'($urandom), 5'($urandom_range(8, 22)), 10'($urandom)};
   endfunction
 
+  // m x 2^x as fp32, for an exact m of at most 24 bits; 0 when out of range
+  function automatic logic [31:0] fp32_of(bit sign, longint m, int x);
+    int n;
+    int e;
+    logic [63:0] normal;
+    n = bit_length(64'(m));
+    e = x + n + 126;
+    if (m == 0 || e <= 0 || e >= 255)
+      return 32'h0;
+    normal = 64'(m) << (24 - n);
+    return {sign, 8'(e), normal[22:0]};
+  endfunction
+
+  // Terms that cancel, so that the sum is small and lands anywhere in the window
+  function automatic logic [95:0] cancel_operand(int mode);
+    logic [31:0] a, b, t;
+    logic [15:0] a0, b0, a1, b1;
+    int s, ea, eb, delta, gap;
+    longint m0;
+    int x0;
+    bit sign0;
+    if (mode == 3) begin
+      // (1 + 2^-23)(1 + s 2^-23) less its upper 24 bits leaves s
+      s = ($urandom_range(0, 3) == 0) ? $urandom_range(1, (1 << 22) - 1) : (1 << $urandom_range(0, 21));
+      ea = $urandom_range(110, 144);
+      eb = $urandom_range(110, 144);
+      a = {1'($urandom), 8'(ea), 23'd1};
+      b = {1'($urandom), 8'(eb), 23'(s)};
+      delta = $urandom_range(0, 4) - 2;
+      t = fp32_of(!(a[31] ^ b[31]), (longint'(1) << 23) + s + 1 + delta, 23 + (ea - 150) + (eb - 150));
+      return {t, b, a};
+    end
+    a0 = half_value(mode == 5);
+    b0 = half_value(mode == 5);
+    if ($urandom_range(0, 1)) begin
+      // the products cancel exactly and t is anywhere below or above them
+      a1 = a0 ^ 16'h8000;
+      b1 = b0;
+      t = {1'($urandom), 8'($urandom_range(1, 254)), 23'($urandom)};
+      if ($urandom_range(0, 1))
+        t[22:0] = 0;
+      return {t, b1, a1, b0, a0};
+    end
+    // t cancels the first product exactly, the second lies far below it
+    if (mode == 5) begin
+      m0 = longint'({1'b1, a0[6:0]}) * longint'({1'b1, b0[6:0]});
+      x0 = (int'(a0[14:7]) - 134) + (int'(b0[14:7]) - 134);
+      gap = $urandom_range(20, 120);
+      a1 = {1'($urandom), 8'(int'(a0[14:7]) - gap / 2), 7'($urandom)};
+      b1 = {1'($urandom), 8'(int'(b0[14:7]) - (gap - gap / 2)), 7'($urandom)};
+      if (a0[14:7] <= gap / 2 || b0[14:7] <= gap - gap / 2)
+        a1 = 16'h0080 | 16'($urandom_range(0, 127));
+    end else begin
+      m0 = longint'({1'b1, a0[9:0]}) * longint'({1'b1, b0[9:0]});
+      x0 = (int'(a0[14:10]) - 25) + (int'(b0[14:10]) - 25);
+      a1 = {1'($urandom), 5'($urandom_range(1, 6)), 10'($urandom)};
+      b1 = {1'($urandom), 5'($urandom_range(1, 6)), 10'($urandom)};
+    end
+    sign0 = a0[15] ^ b0[15];
+    if (a0[14:0] == 0 || b0[14:0] == 0)
+      m0 = 0;
+    t = fp32_of(!sign0, m0, x0);
+    if ($urandom_range(0, 1))
+      return {t, b0, a0, b1, a1};
+    return {t, b1, a1, b0, a0};
+  endfunction
+
   function automatic logic [95:0] int_operand();
     logic [95:0] op;
     op = random96();
@@ -190,6 +258,7 @@ module mac_column_tb;
       GEN_FP16: op = {fp32_value(), half_value(0), half_value(0), half_value(0), half_value(0)};
       GEN_BF16: op = {fp32_value(), half_value(1), half_value(1), half_value(1), half_value(1)};
       GEN_DIRECTED: op = directed_op[k];
+      GEN_CANCEL: op = cancel_operand(case_mode);
       GEN_CASES: begin
         op = 0;
         n = case_next[k];
@@ -337,7 +406,7 @@ module mac_column_tb;
     ahb_hburst = 3'($urandom);
     ahb_hprot = 4'($urandom);
     if (model.in_data_phase())
-      ahb_hready = model.expected_hreadyout(ahb_hwdata);
+      ahb_hready = model.expected_hreadyout();
     else
       ahb_hready = ($urandom_range(0, 99) >= other_wait_pct);
   end
@@ -355,13 +424,13 @@ module mac_column_tb;
       $display("cycle %0d: hsel %b htrans %b hready %b hwdata %h | hreadyout %b hresp %b hrdata %h | model state %0d",
                cycle, ahb_hsel, ahb_htrans, ahb_hready, ahb_hwdata, ahb_hreadyout, ahb_hresp, ahb_hrdata, model.ahb_state);
     if (model.config_defined) begin
-      if (ahb_hreadyout !== model.expected_hreadyout(ahb_hwdata))
-        fail($sformatf("ahb_hreadyout expected %0d got %b (data phase addr %h)", model.expected_hreadyout(ahb_hwdata),
+      if (ahb_hreadyout !== model.expected_hreadyout())
+        fail($sformatf("ahb_hreadyout expected %0d got %b (data phase addr %h)", model.expected_hreadyout(),
                        ahb_hreadyout, model.dp_addr));
-      if (ahb_hresp !== model.expected_hresp(ahb_hwdata))
-        fail($sformatf("ahb_hresp expected %0d got %b (data phase addr %h write %0d)", model.expected_hresp(ahb_hwdata),
+      if (ahb_hresp !== model.expected_hresp())
+        fail($sformatf("ahb_hresp expected %0d got %b (data phase addr %h write %0d)", model.expected_hresp(),
                        ahb_hresp, model.dp_addr, model.dp_write));
-      if (model.read_data_phase(ahb_hwdata) && ahb_hrdata !== model.read_value(model.dp_addr))
+      if (model.read_data_phase() && ahb_hrdata !== model.read_value(model.dp_addr))
         fail($sformatf("ahb_hrdata at %h expected %h got %h", model.dp_addr, model.read_value(model.dp_addr), ahb_hrdata));
     end
     if (model.config_defined && model.datapath_defined) begin
@@ -380,7 +449,7 @@ module mac_column_tb;
         if (model.res_kinds[k] == KIND_FP)
           fps += 1;
       end
-      if ((model.casc_out_en || model.killed) && casc_out !== model.casc_out()) begin
+      if (casc_out !== model.casc_out()) begin
         $display("  integer slot: %s", model.blocks[BLOCKS-1].describe(INT_ACC));
         $display("  float slot:   %s", model.blocks[BLOCKS-1].describe(FP_ACC));
         fail($sformatf("casc_out expected %h got %h", model.casc_out(), casc_out));
@@ -501,7 +570,6 @@ module mac_column_tb;
   // Tests
 
   task automatic test_virus();
-    ahb_write(12'h040, 1);
     for (int k = 0; k < BLOCKS; k++) begin
       ahb_write(12'(4 * k), 32'(block_cfg(1, 2, k[0], k[1], 0, 1, 1, 1)));
       gen_kind[k] = GEN_RANDOM;
@@ -525,7 +593,6 @@ module mac_column_tb;
   endtask
 
   task automatic test_fp32();
-    ahb_write(12'h040, 1);
     load_coefficients();
     configure_all(3, 1, 0);
     ahb_wait();
@@ -597,7 +664,6 @@ module mac_column_tb;
 
   task automatic test_integer(int mode_a, int mode_b);
     int mode;
-    ahb_write(12'h040, 1);
     if (mode_a == 0)
       directed_m27();
     load_coefficients();
@@ -644,7 +710,6 @@ module mac_column_tb;
   endtask
 
   task automatic test_fp16();
-    ahb_write(12'h040, 1);
     ahb_wait();
     // directed cases, one mode at a time, t from c
     for (int mode = 3; mode <= 5; mode++) begin
@@ -682,6 +747,20 @@ module mac_column_tb;
     coef_use_pct = 100;
     tick(60);
     coefficient_meets_read(4);
+
+    // sums that cancel down to a few bits, and products far apart, t from c
+    ahb_wait();
+    coef_use_pct = 0;
+    ctrl_random = 0;
+    ctrl_fixed = 0;
+    for (int mode = 3; mode <= 5; mode++) begin
+      for (int k = 0; k < BLOCKS; k++) begin
+        ahb_write(12'(4 * k), 32'(block_cfg(1, mode, 0, 0, 0, 0, 0, 0)));
+        gen_kind[k] = GEN_CANCEL;
+      end
+      case_mode = mode;
+      tick(120);
+    end
     stop_traffic();
     tick(60);
   endtask
@@ -689,7 +768,6 @@ module mac_column_tb;
   // mode changes both ways with the chain on, including one-cycle episodes
   task automatic test_modes();
     int mode;
-    ahb_write(12'h040, 1);
     load_coefficients();
     ahb_wait();
     coef_use_pct = 20;
@@ -726,7 +804,6 @@ module mac_column_tb;
 
   // each reset alone in mid-traffic, with tile 3 gated, and an access right after
   task automatic test_resets();
-    ahb_write(12'h040, 1);
     load_coefficients();
     ahb_wait();
     casc_in_kind = 1;
@@ -783,7 +860,6 @@ module mac_column_tb;
     // first address phase on the edge after the reset ends
     ahb_write(12'(4 * 6), 32'(block_cfg(1, 0, 1, 1, 0, 0, 0, 0)));
     ahb_read(12'(4 * 6));
-    ahb_write(12'h040, 1);
     ahb_wait();
     gen_kind[6] = GEN_INT;
     coef_use_pct = 100;
@@ -798,7 +874,6 @@ module mac_column_tb;
     ahb_hresetn = 1;
     ahb_read(12'h040);
     configure_all(2, 1, 1);
-    ahb_write(12'h040, 1);
     tick(40);
     stop_traffic();
     tick(40);
@@ -807,7 +882,6 @@ module mac_column_tb;
   // chains through disabled blocks, draining, and changes behind a closed gate
   task automatic test_gates();
     // integer chain from blocks 0 to 3 through disabled blocks 4 to 15 to casc_out
-    ahb_write(12'h040, 1);
     for (int k = 0; k < BLOCKS; k++) begin
       ahb_write(12'(4 * k), 32'(block_cfg(k < 4, 0, 1, 1, 0, 1, 1, 0)));
       gen_kind[k] = (k < 4) ? GEN_INT : GEN_RANDOM;
@@ -868,11 +942,11 @@ module mac_column_tb;
     tick(60);
   endtask
 
-  // Chains that become needed while their tiles are gated: casc_out_en set in mid-traffic
-  // above disabled pass-through blocks, and an enabled block starting to use the chain.
+  // Chains through disabled blocks that keep their tiles clocked with casc_en, and blocks
+  // above them enabled later: every value is exact from the first operand, and casc_out is
+  // checked on every cycle.
   task automatic test_chain_wake();
-    // blocks 0 to 3 enabled, 4 to 13 pass the chain while disabled, and nothing needs it
-    ahb_write(12'h040, 0);
+    // blocks 0 to 3 enabled, 4 to 15 pass the chain while disabled
     for (int k = 0; k < BLOCKS; k++) begin
       ahb_write(12'(4 * k), 32'(block_cfg(k < 4, 0, 1, 1, 0, 1, 0, 0)));
       gen_kind[k] = (k < 4) ? GEN_INT : GEN_RANDOM;
@@ -890,18 +964,50 @@ module mac_column_tb;
     ahb_write(12'(4 * 14), 32'(block_cfg(0, 0, 1, 1, 0, 1, 0, 0)));
     tick(40);
 
-    // the column above starts to use casc_out
-    ahb_write(12'h040, 1);
+    // blocks 10 to 15 drop casc_en, so tiles 5 to 7 close their gates with zero chains
+    for (int k = 10; k < BLOCKS; k++)
+      ahb_write(12'(4 * k), 32'(block_cfg(0, 0, 1, 1, 0, 0, 0, 0)));
     tick(40);
+
+    // casc_en comes back from the top down, one block at a time, and block 13 is
+    // enabled with accumulation once the chain reaches it again
+    for (int k = BLOCKS - 1; k >= 10; k--) begin
+      ahb_write(12'(4 * k), 32'(block_cfg(0, 0, 1, 1, 0, 1, 0, 0)));
+      tick(4);
+    end
+    ahb_write(12'(4 * 13), 32'(block_cfg(1, 0, 0, 1, 1, 1, 1, 0)));
+    gen_kind[13] = GEN_INT;
+    tick(40);
+
+    // the same with floating-point timing: blocks 0 to 3 in FP32, 4 to 15 pass the chain
+    for (int k = 0; k < BLOCKS; k++) begin
+      ahb_write(12'(4 * k), 32'(block_cfg(k < 4, 3, 0, 0, 0, 1, 0, 0)));
+      gen_kind[k] = (k < 4) ? GEN_FP32 : GEN_RANDOM;
+    end
+    stride = 3;
+    casc_in_kind = 2;
+    ahb_wait();
+    tick(80);
+    ahb_write(12'(4 * 12), 32'(block_cfg(1, 3, 0, 0, 0, 1, 0, 0)));
+    gen_kind[12] = GEN_FP32;
+    tick(80);
+
+    // the chain of tile 7 switched off and on in floating point while block 15 is enabled
+    ahb_write(12'(4 * 14), 32'(block_cfg(0, 4, 0, 0, 0, 0, 0, 0)));
+    ahb_write(12'(4 * 15), 32'(block_cfg(0, 5, 0, 0, 0, 0, 0, 0)));
+    tick(40);
+    ahb_write(12'(4 * 14), 32'(block_cfg(0, 3, 0, 0, 0, 1, 0, 0)));
+    ahb_write(12'(4 * 15), 32'(block_cfg(1, 3, 0, 0, 0, 1, 0, 0)));
+    gen_kind[15] = GEN_FP32;
+    tick(80);
     stop_traffic();
-    tick(30);
+    tick(60);
   endtask
 
   // every error case, read-after-write, transfers that are not taken
   task automatic test_ahb();
     logic [31:0] value;
     logic [11:0] addr;
-    ahb_write(12'h040, 1);
     load_coefficients();
     configure_all(0, 1, 1);
     ahb_wait();
@@ -916,11 +1022,23 @@ module mac_column_tb;
       ahb_write(12'(4 * k), value);
       ahb_read(12'(4 * k));
     end
-    ahb_write(12'h040, 32'hFFFFFFFE);
+
+    // reserved modes: OKAY, and the whole register stays, also back to back with a read
+    for (int k = 0; k < BLOCKS; k++) begin
+      value = $urandom;
+      value[3:1] = 3'($urandom_range(6, 7));
+      ahb_write(12'(4 * k), value);
+      ahb_read(12'(4 * k));
+    end
+    ahb_write(12'(4 * 3), 32'h000003FD);
+    ahb_write(12'(4 * 3), 32'hFFFFFC0E);
+    ahb_read(12'(4 * 3));
     ahb_read(12'h040);
     ahb_write(12'h040, 32'hFFFFFFFF);
     ahb_read(12'h040);
     ahb_read(12'h044);
+    ahb_write(12'h044, 32'h00000001);
+    ahb_read(12'h03C);
     for (int e = 0; e < COEF_DEPTH; e++) begin
       ahb_write(12'h400 + 12'(64 * 2 + 4 * e), $urandom);
       ahb_read(12'h400 + 12'(64 * 2 + 4 * e));
@@ -949,6 +1067,12 @@ module mac_column_tb;
     ahb_read(12'h014);
     ahb_push(1, 12'h014, 2'b11, 1, 3'b010, 32'h30A);
     ahb_read(12'h014);
+    ahb_push(1, 12'h014, 2'b10, 1, 3'b010, 32'h3FF);
+    ahb_read(12'h014);
+    ahb_push(1, 12'h7FC, 2'b10, 1, 3'b010, 32'h1);
+    ahb_push(1, 12'h7DC, 2'b10, 0, 3'b010, 0);
+    ahb_push(1, 12'h040, 2'b11, 1, 3'b010, 32'h1008);
+    ahb_read(12'h040);
     for (int k = 0; k < BLOCKS; k += 5) begin
       ahb_push(1, 12'h400 + 12'(64 * k + 4 * COEF_DEPTH), 2'b10, 1, 3'b010, 32'h1);
       ahb_push(1, 12'h400 + 12'(64 * k + 60), 2'b10, 0, 3'b010, 0);
@@ -1005,7 +1129,6 @@ module mac_column_tb;
   task automatic test_latency();
     int expected;
     int step;
-    ahb_write(12'h040, 1);
     ahb_wait();
     for (int mode = 0; mode <= 5; mode++) begin
       step = (mode >= 3) ? 3 : 1;

@@ -479,7 +479,6 @@ package mac_model_pkg;
   class mac_column_model;
     mac_block_model blocks [BLOCKS];
     logic [9:0] block_cfg [BLOCKS];
-    bit casc_out_en;
 
     // reset history: value of the port sampled one and two edges ago
     bit rst_1, rst_2;
@@ -521,7 +520,6 @@ package mac_model_pkg;
         cfg_q[k] = 0;
         res_kinds[k] = KIND_NONE;
       end
-      casc_out_en = 0;
       rst_1 = 1;
       rst_2 = 1;
       hrst_1 = 1;
@@ -547,7 +545,7 @@ package mac_model_pkg;
       errors = 0;
     endfunction
 
-    // error decided from the address phase alone
+    // every error is decided from the address phase alone
     function bit address_error(bit write, logic [11:0] addr, logic [2:0] size);
       if (size != 3'b010)
         return 1;
@@ -556,43 +554,35 @@ package mac_model_pkg;
       if (addr < 12'h040)
         return 0;
       if (addr == 12'h040)
-        return 0;
-      if (addr == 12'h044)
         return write;
       if (addr >= 12'h400 && addr < 12'h800)
         return (addr[5:2] >= COEF_DEPTH);
       return 1;
     endfunction
 
-    function bit data_error(bit write, logic [11:0] addr, logic [31:0] wdata);
-      return write && addr < 12'h040 && wdata[3:1] >= 3'd6;
-    endfunction
-
     function logic [31:0] read_value(logic [11:0] addr);
       if (addr < 12'h040)
         return {22'h0, block_cfg[addr[5:2]]};
       if (addr == 12'h040)
-        return {31'h0, casc_out_en};
-      if (addr == 12'h044)
-        return 32'h0 | (32'(BLOCKS) << 8) | 32'(COEF_DEPTH);
+        return (32'(BLOCKS) << 8) | 32'(COEF_DEPTH);
       return 32'h0;
     endfunction
 
-    // response in the current cycle; wdata is the write data driven in it
-    function bit expected_hreadyout(logic [31:0] wdata);
+    // response in the current cycle
+    function bit expected_hreadyout();
       if (ahb_state == AHB_DATA)
-        return !(address_error(dp_write, dp_addr, dp_size) || data_error(dp_write, dp_addr, wdata));
+        return !address_error(dp_write, dp_addr, dp_size);
       return 1;
     endfunction
 
-    function bit expected_hresp(logic [31:0] wdata);
+    function bit expected_hresp();
       if (ahb_state == AHB_DATA)
-        return address_error(dp_write, dp_addr, dp_size) || data_error(dp_write, dp_addr, wdata);
+        return address_error(dp_write, dp_addr, dp_size);
       return (ahb_state == AHB_ERROR2);
     endfunction
 
-    function bit read_data_phase(logic [31:0] wdata);
-      return ahb_state == AHB_DATA && !dp_write && expected_hreadyout(wdata);
+    function bit read_data_phase();
+      return ahb_state == AHB_DATA && !dp_write && expected_hreadyout();
     endfunction
 
     function bit in_data_phase();
@@ -643,22 +633,21 @@ package mac_model_pkg;
         ahb_state = AHB_IDLE;
         for (int b = 0; b < BLOCKS; b++)
           block_cfg[b] = 0;
-        casc_out_en = 0;
         config_defined = 1;
       end else begin
         if (ahb_state == AHB_DATA) begin
-          err = address_error(dp_write, dp_addr, dp_size) || data_error(dp_write, dp_addr, hwdata);
+          err = address_error(dp_write, dp_addr, dp_size);
           if (err) begin
             ahb_state = AHB_ERROR2;
             errors++;
           end else begin
             ahb_state = AHB_IDLE;
             if (dp_write) begin
-              if (dp_addr < 12'h040)
-                block_cfg[dp_addr[5:2]] = hwdata[9:0];
-              else if (dp_addr == 12'h040)
-                casc_out_en = hwdata[0];
-              else if (dp_addr >= 12'h400 && dp_addr < 12'h800) begin
+              // a reserved mode leaves the whole register as it was
+              if (dp_addr < 12'h040) begin
+                if (hwdata[3:1] < 3'd6)
+                  block_cfg[dp_addr[5:2]] = hwdata[9:0];
+              end else if (dp_addr >= 12'h400 && dp_addr < 12'h800) begin
                 coef_pending = 1;
                 coef_block = int'((dp_addr - 12'h400) >> 6);
                 coef_entry = dp_addr[5:2];

@@ -29,6 +29,8 @@ module mac_tile_tb;
   localparam int GEN_FP16 = 4;
   localparam int GEN_BF16 = 5;
   localparam int GEN_CASES = 6;
+  localparam int GEN_CANCEL = 7;
+  localparam int GEN_ODD_B = 8;
 
   localparam int RING = 8;
   localparam int MAX_CASES = 256;
@@ -55,6 +57,8 @@ module mac_tile_tb;
   int coef_write_pct;
   int cfg_random_pct;
   bit stimulus_on;
+  bit coef_sweep;
+  int coef_sweep_index;
 
   logic [95:0] slot_op [RING][2];
   logic [7:0] slot_ctrl [RING][2];
@@ -118,6 +122,73 @@ module mac_tile_tb;
     return {1'($urandom), 5'($urandom_range(8, 22)), 10'($urandom)};
   endfunction
 
+  // m x 2^x as fp32, for an exact m of at most 24 bits; 0 when out of range
+  function automatic logic [31:0] fp32_of(bit sign, longint m, int x);
+    int n;
+    int e;
+    logic [63:0] normal;
+    n = bit_length(64'(m));
+    e = x + n + 126;
+    if (m == 0 || e <= 0 || e >= 255)
+      return 32'h0;
+    normal = 64'(m) << (24 - n);
+    return {sign, 8'(e), normal[22:0]};
+  endfunction
+
+  // Terms that cancel, so that the sum is small and lands anywhere in the window
+  function automatic logic [95:0] cancel_operand(int mode);
+    logic [31:0] a, b, t;
+    logic [15:0] a0, b0, a1, b1;
+    int s, ea, eb, delta, gap;
+    longint m0;
+    int x0;
+    bit sign0;
+    if (mode == 3) begin
+      // (1 + 2^-23)(1 + s 2^-23) less its upper 24 bits leaves s
+      s = ($urandom_range(0, 3) == 0) ? $urandom_range(1, (1 << 22) - 1) : (1 << $urandom_range(0, 21));
+      ea = $urandom_range(110, 144);
+      eb = $urandom_range(110, 144);
+      a = {1'($urandom), 8'(ea), 23'd1};
+      b = {1'($urandom), 8'(eb), 23'(s)};
+      delta = $urandom_range(0, 4) - 2;
+      t = fp32_of(!(a[31] ^ b[31]), (longint'(1) << 23) + s + 1 + delta, 23 + (ea - 150) + (eb - 150));
+      return {t, b, a};
+    end
+    a0 = half_value(mode == 5);
+    b0 = half_value(mode == 5);
+    if ($urandom_range(0, 1)) begin
+      // the products cancel exactly and t is anywhere below or above them
+      a1 = a0 ^ 16'h8000;
+      b1 = b0;
+      t = {1'($urandom), 8'($urandom_range(1, 254)), 23'($urandom)};
+      if ($urandom_range(0, 1))
+        t[22:0] = 0;
+      return {t, b1, a1, b0, a0};
+    end
+    // t cancels the first product exactly, the second lies far below it
+    if (mode == 5) begin
+      m0 = longint'({1'b1, a0[6:0]}) * longint'({1'b1, b0[6:0]});
+      x0 = (int'(a0[14:7]) - 134) + (int'(b0[14:7]) - 134);
+      gap = $urandom_range(20, 120);
+      a1 = {1'($urandom), 8'(int'(a0[14:7]) - gap / 2), 7'($urandom)};
+      b1 = {1'($urandom), 8'(int'(b0[14:7]) - (gap - gap / 2)), 7'($urandom)};
+      if (a0[14:7] <= gap / 2 || b0[14:7] <= gap - gap / 2)
+        a1 = 16'h0080 | 16'($urandom_range(0, 127));
+    end else begin
+      m0 = longint'({1'b1, a0[9:0]}) * longint'({1'b1, b0[9:0]});
+      x0 = (int'(a0[14:10]) - 25) + (int'(b0[14:10]) - 25);
+      a1 = {1'($urandom), 5'($urandom_range(1, 6)), 10'($urandom)};
+      b1 = {1'($urandom), 5'($urandom_range(1, 6)), 10'($urandom)};
+    end
+    sign0 = a0[15] ^ b0[15];
+    if (a0[14:0] == 0 || b0[14:0] == 0)
+      m0 = 0;
+    t = fp32_of(!sign0, m0, x0);
+    if ($urandom_range(0, 1))
+      return {t, b0, a0, b1, a1};
+    return {t, b1, a1, b0, a0};
+  endfunction
+
   function automatic logic [95:0] int_operand();
     logic [95:0] op;
     op = random96();
@@ -153,6 +224,11 @@ module mac_tile_tb;
       GEN_FP32: op = {fp32_value(), fp32_value(), fp32_value()};
       GEN_FP16: op = {fp32_value(), half_value(0), half_value(0), half_value(0), half_value(0)};
       GEN_BF16: op = {fp32_value(), half_value(1), half_value(1), half_value(1), half_value(1)};
+      GEN_CANCEL: op = cancel_operand(int'(cfg[k][3:1]));
+      GEN_ODD_B: begin
+        op = random96();
+        op[27] = 1'b1;
+      end
       GEN_CASES: begin
         op = 0;
         n = case_next[k];
@@ -172,6 +248,11 @@ module mac_tile_tb;
 
   function automatic logic [7:0] generate_ctrl();
     logic [7:0] ctrl;
+    // both blocks call this once a cycle, so each steps through every index
+    if (coef_sweep) begin
+      coef_sweep_index++;
+      return {4'b0001, 4'(coef_sweep_index / 2)};
+    end
     ctrl = ctrl_fixed;
     if (ctrl_random) begin
       ctrl = 8'($urandom);
@@ -319,6 +400,11 @@ module mac_tile_tb;
 
   // Sequence helpers
 
+  bit force_coef;
+  logic [1:0] forced_we;
+  logic [3:0] forced_addr;
+  logic [26:0] forced_data;
+
   task automatic set_cfg(int k, logic [9:0] value);
     cfg[k] = value;
     gen_kind[k] = gen_for_mode(value[3:1]);
@@ -333,11 +419,6 @@ module mac_tile_tb;
     tick();
     force_coef = 0;
   endtask
-
-  bit force_coef;
-  logic [1:0] forced_we;
-  logic [3:0] forced_addr;
-  logic [26:0] forced_data;
 
   always @(posedge clk) begin
     #(period_ns * 0.3);
@@ -366,6 +447,7 @@ module mac_tile_tb;
     casc_in_kind = 0;
     coef_write_pct = 0;
     cfg_random_pct = 0;
+    coef_sweep = 0;
   endtask
 
   // Tests
@@ -447,6 +529,17 @@ module mac_tile_tb;
     end
     coef_use_pct = 100;
     tick(100);
+
+    // sums that cancel down to a few bits, and products far apart
+    coef_use_pct = 0;
+    coef_write_pct = 0;
+    for (int phase = 0; phase < 9; phase++) begin
+      set_cfg(0, block_cfg(1, 3 + phase % 3, 0, 0, 0, 0, 0, 0));
+      set_cfg(1, block_cfg(1, 3 + (phase / 3) % 3, 0, 0, 0, 0, 0, 0));
+      gen_kind[0] = GEN_CANCEL;
+      gen_kind[1] = GEN_CANCEL;
+      tick(60);
+    end
     stop_traffic();
     tick(30);
   endtask
@@ -484,6 +577,7 @@ module mac_tile_tb;
   endtask
 
   task automatic test_resets();
+    int mode;
     load_coefficients();
     casc_in_kind = 1;
     coef_use_pct = 40;
@@ -537,6 +631,50 @@ module mac_tile_tb;
     cfg_rst_n = 1;
     set_cfg(0, block_cfg(1, 1, 1, 0, 0, 1, 1, 0));
     tick(30);
+
+    // Every entry holds a value with bits 26 and 0 set, then the configuration reset
+    // clears them: M27 with an odd B over every index shows any bit left.
+    for (int k = 0; k < 2; k++)
+      for (int e = 0; e < COEF_DEPTH; e++)
+        write_coefficient(k, e, 27'($urandom) | 27'h4000001);
+    tick(2);
+    cfg_rst_n = 0;
+    cfg[0] = 0;
+    cfg[1] = 0;
+    tick(3);
+    cfg_rst_n = 1;
+    set_cfg(0, block_cfg(1, 0, 1, 0, 0, 0, 0, 0));
+    set_cfg(1, block_cfg(1, 0, 0, 1, 0, 0, 0, 0));
+    gen_kind[0] = GEN_ODD_B;
+    gen_kind[1] = GEN_ODD_B;
+    coef_sweep = 1;
+    tick(40);
+
+    // A write on the edge that first samples the reset high is not taken, because the
+    // tile's own reset register still holds it low; one entry after each short reset.
+    for (int i = 0; i < 2 * COEF_DEPTH; i++) begin
+      cfg_rst_n = 0;
+      tick(3);
+      cfg_rst_n = 1;
+      write_coefficient(i % 2, i / 2, 27'($urandom) | 27'h4000001);
+      tick(18);
+    end
+    coef_sweep = 0;
+
+    // shortest datapath resets in both classes, both blocks in one class
+    for (int i = 0; i < 12; i++) begin
+      mode = (i % 2) ? $urandom_range(3, 5) : $urandom_range(0, 2);
+      set_cfg(0, random_cfg(mode) | 10'h1);
+      set_cfg(1, random_cfg((i % 2) ? $urandom_range(3, 5) : $urandom_range(0, 2)) | 10'h1);
+      casc_in_kind = (i % 2) ? 2 : 1;
+      coef_use_pct = 30;
+      tick($urandom_range(14, 24));
+      rst_n = 0;
+      tick(3);
+      rst_n = 1;
+      tick($urandom_range(1, 4));
+    end
+    tick(20);
     stop_traffic();
     tick(30);
   endtask
@@ -592,6 +730,8 @@ module mac_tile_tb;
     coef_write_pct = 0;
     cfg_random_pct = 0;
     stimulus_on = 0;
+    coef_sweep = 0;
+    coef_sweep_index = 0;
     impulse_block = -1;
     impulse_op = 0;
     products_checked = 0;
