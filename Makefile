@@ -5,8 +5,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 include tools/tools.mk
+include tools/equiv.mk
 include tools/column.mk
 include tests/cases/own_checks.mk
+include tests/cases/flow_checks.mk
 
 SIGNOFF ?= signoff
 CI_OUT = build/ci
@@ -25,7 +27,7 @@ run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run $(1) > $(CI_OUT)/$(2).log 2>&
         own-checks views picture clean
 
 TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-slvt case-ir-maps bench-tile bench-column \
-  tile-placed-def tile-floorplan-check tile-equiv early-tile early-column
+  tile-placed-def flow-check-cases tile-floorplan-check tile-equiv early-tile early-column
 
 test: $(TEST_STEPS)
 	@echo "make test: every step passed"
@@ -59,9 +61,15 @@ tile-placed-def: tile-place
 	$(MAKE) tile-def DEF_STAGE=3_place
 
 tile-floorplan-check: tile-placed-def
-	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl -def $(TILE_PLACED_DEF) \
-	  -config flow/mac_tile/config.mk > $(CI_OUT)/floorplan_check.log 2>&1 || (tail -20 $(CI_OUT)/floorplan_check.log; exit 1)
+	mkdir -p $(CI_OUT) && TILE_DEF=$(TILE_PLACED_DEF) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	  > $(CI_OUT)/floorplan_check.log 2>&1 || (tail -20 $(CI_OUT)/floorplan_check.log; exit 1)
 	tail -2 $(CI_OUT)/floorplan_check.log
+
+tile-equiv: tile-placed-def
+flow-check-cases: tile-placed-def
+
+picture:
+	python3 scripts/layout_picture.py $(TILE_RESULTS)/6_final.gds doc/figures/mac_tile.png
 
 early-tile: tile-placed-def
 	$(call run_signoff,signoff/mac_tile.toml --early $(TILE_PLACED_DEF),early_tile,SIGNOFF PARTIAL)

@@ -296,6 +296,22 @@ set config $root/flow/mac_tile/config.mk
 check settings/utilization [expr {[setting $config TILE_UTILIZATION] == 0.54}] "TILE_UTILIZATION [setting $config TILE_UTILIZATION]"
 check settings/top_layer [expr {[setting $config MAX_ROUTING_LAYER] eq "M6"}] "MAX_ROUTING_LAYER [setting $config MAX_ROUTING_LAYER]"
 check settings/corners [expr {[setting $config CORNERS] eq "slow fast"}] "CORNERS [setting $config CORNERS]"
+set placed_die [list [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
+set placed_core [list [expr {[$core xMin] / $unit}] [expr {[$core yMin] / $unit}] [expr {[$core xMax] / $unit}] [expr {[$core yMax] / $unit}]]
+set outline_differs 0
+foreach {name placed} [list DIE_AREA $placed_die CORE_AREA $placed_core] {
+  set frozen [setting $config $name]
+  if {[llength $frozen] != 4} {
+    set outline_differs 1
+    continue
+  }
+  foreach a $frozen b $placed {
+    if {abs($a - $b) > 0.0005} {
+      set outline_differs 1
+    }
+  }
+}
+check settings/outline [expr {!$outline_differs}] "die [format {%.3f %.3f %.3f %.3f} {*}$placed_die], frozen [setting $config DIE_AREA]; core [format {%.3f %.3f %.3f %.3f} {*}$placed_core], frozen [setting $config CORE_AREA]"
 set barred [setting $root/tools/tools.mk TILE_DONT_USE]
 check settings/no_scan_twin [expr {[string match {*DFFHQx4*} $barred]}] "barred cells: $barred"
 

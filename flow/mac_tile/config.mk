@@ -22,10 +22,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# Floorplan: outline from the netlist at the starting utilization, pins by port name
+# Floorplan: pins by port name. The outline is fixed at RTL freeze. It comes from 54% starting
+# utilization of the synthesized netlist at that point (24,337 cells, 3,619.9 um2 after the scan
+# swap, 53.8% of this core), as tile_outline.tcl derives it, so later netlists no longer move it.
 export TILE_UTILIZATION = 0.54
-export OUTLINE_FILE = $(TILE_BUILD)/outline.mk
--include $(OUTLINE_FILE)
+export DIE_AREA = 0 0 119.232 59.670
+export CORE_AREA = 1.080 1.080 118.152 58.590
 export TILE_CHAIN_X = 0.72
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tile_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/tile_scan_swap.tcl

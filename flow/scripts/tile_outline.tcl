@@ -1,6 +1,8 @@
 # Tile outline from the synthesized netlist: cell area after the scan swap at the starting utilization,
 # twice as wide as high, core in whole rows and sites, die width on the M5 track grid.
-# Writes DIE_AREA and CORE_AREA as make assignments to the file named by OUTLINE_FILE.
+# Writes DIE_AREA and CORE_AREA as make assignments to the file named by OUTLINE_FILE. The outline in
+# the tile's config.mk was fixed from this figure at RTL freeze; a later run only shows how the
+# current netlist fills that core.
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -56,3 +58,11 @@ puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 close $out
 puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, $rows rows"
+
+# The current netlist in the frozen core
+if {[info exists ::env(CORE_AREA)]} {
+  lassign $::env(CORE_AREA) x0 y0 x1 y1
+  set frozen_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "frozen core: %.3f x %.3f um, this netlist fills %.1f%% of it after the scan swap" \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100 * $cell_area / $frozen_area}]]
+}

@@ -153,3 +153,6 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
+
+# Port buffers made here join the supply nets only by the global connection rules
+global_connect
