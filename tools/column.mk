@@ -10,6 +10,7 @@ COLUMN_FLAVORS ?= L R
 COLUMN_TILE_LEF ?= build/mac_tile/views/mac_tile.lef
 COLUMN_TILE_SS  ?= build/mac_tile/views/mac_tile_SS.lib
 COLUMN_TILE_FF  ?= build/mac_tile/views/mac_tile_FF.lib
+COLUMN_TILE_GDS ?= build/mac_tile/flow/results/asap7/mac_tile/base/6_final.gds
 
 # The tile is hardened apart, so the top is synthesized with mac_tile as a black box.
 COLUMN_RTL = $(wildcard rtl/*.sv)
@@ -26,7 +27,8 @@ COLUMN_DONT_USE = *DFFHQx4* *DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFFASRH
 
 COLUMN_NETLIST = $(COLUMN_BUILD)/synth/mac_column.v
 
-.PHONY: column-synth column-floorplan column-place column-place-repair column-cts
+.PHONY: column-synth column-import column-floorplan column-place column-place-repair column-cts column-grt \
+  column-route column-final column-sources
 column-synth: $(COLUMN_NETLIST)
 
 $(COLUMN_NETLIST): $(COLUMN_RTL) constraints/mac_column_func.sdc
@@ -40,26 +42,49 @@ $(COLUMN_NETLIST): $(COLUMN_RTL) constraints/mac_column_func.sdc
 	  --stages $(dir $@)stages --stat $(dir $@)mac_column.stat \
 	  -o $@ $(COLUMN_RTL) > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
 
-# Layout through the ORFS makefile, with laypnr in place of openroad
+# Layout through the ORFS makefile, with laypnr in place of openroad. The imported netlist would
+# otherwise be copied again on every call, and every stage redone behind it: the layout targets
+# hold the copies as they are (-o), and column-import makes them when the netlist changes.
+COLUMN_RESULTS = $(COLUMN_BUILD)/orfs/results/asap7/mac_column/$(or $(COLUMN_VARIANT),base)
+COLUMN_IMPORTED = -o $(CURDIR)/$(COLUMN_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(COLUMN_RESULTS)/1_2_yosys.sdc
 COLUMN_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/mac_column/config.mk \
   FLOW_VARIANT=$(or $(COLUMN_VARIANT),base) WORK_HOME=$(CURDIR)/$(COLUMN_BUILD)/orfs \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(COLUMN_THREADS) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(COLUMN_NETLIST) DONT_USE_CELLS="$(COLUMN_DONT_USE)" \
   COLUMN_TILE_LEF=$(abspath $(COLUMN_TILE_LEF)) \
-  COLUMN_TILE_SS=$(abspath $(COLUMN_TILE_SS)) COLUMN_TILE_FF=$(abspath $(COLUMN_TILE_FF))
+  COLUMN_TILE_SS=$(abspath $(COLUMN_TILE_SS)) COLUMN_TILE_FF=$(abspath $(COLUMN_TILE_FF)) \
+  COLUMN_TILE_GDS=$(abspath $(COLUMN_TILE_GDS))
 
-column-floorplan: $(COLUMN_NETLIST)
-	$(COLUMN_ORFS) floorplan
+column-import: $(COLUMN_RESULTS)/1_synth.odb
+$(COLUMN_RESULTS)/1_synth.odb: $(COLUMN_NETLIST) constraints/mac_column_flow.sdc
+	$(COLUMN_ORFS) synth
 
-column-place: $(COLUMN_NETLIST)
-	$(COLUMN_ORFS) place
+column-floorplan: column-import
+	$(COLUMN_ORFS) $(COLUMN_IMPORTED) floorplan
+
+column-place: column-import
+	$(COLUMN_ORFS) $(COLUMN_IMPORTED) place
 
 # Setup repair on the placed column, to judge placed timing before the clock tree
 column-place-repair: column-place
-	$(COLUMN_ORFS) place_repair_timing
+	$(COLUMN_ORFS) $(COLUMN_IMPORTED) place_repair_timing
 
 # The tree is built on the setup-repaired placement
-COLUMN_RESULTS = $(COLUMN_BUILD)/orfs/results/asap7/mac_column/$(or $(COLUMN_VARIANT),base)
 column-cts: column-place-repair
-	cp $(COLUMN_RESULTS)/3_6_place_repair_timing.odb $(COLUMN_RESULTS)/3_place.odb
-	$(COLUMN_ORFS) cts
+	cmp -s $(COLUMN_RESULTS)/3_6_place_repair_timing.odb $(COLUMN_RESULTS)/3_place.odb || \
+	  cp -p $(COLUMN_RESULTS)/3_6_place_repair_timing.odb $(COLUMN_RESULTS)/3_place.odb
+	$(COLUMN_ORFS) $(COLUMN_IMPORTED) cts
+
+column-grt: column-cts
+	$(COLUMN_ORFS) $(COLUMN_IMPORTED) grt
+
+column-route: column-grt
+	$(COLUMN_ORFS) $(COLUMN_IMPORTED) route
+
+# GDS merged with the tile's, the final DEF and the report
+column-final: column-route
+	$(COLUMN_ORFS) $(COLUMN_IMPORTED) finish
+
+# Supply sources of the sign-off configuration from the final layout's M9 straps
+column-sources: column-final
+	python3 scripts/bump_sources.py $(COLUMN_RESULTS)/6_final.def --toml signoff/mac_column.toml

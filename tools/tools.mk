@@ -1,7 +1,9 @@
 # Tools of the build: gatesyn synthesizes, laypnr runs the OpenROAD flow scripts' steps.
 # Included by the project's Makefile; also usable alone (make -f tools/tools.mk TARGET).
 
-PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# Taken while this file is read, since later includes change MAKEFILE_LIST
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(TOOLS_DIR)/..)
 BUILD_ROOT ?= $(PROJECT_ROOT)/build
 NUM_CORES ?= 8
 GATESYN ?= gatesyn
@@ -31,7 +33,7 @@ TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(TILE_KEEP) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
 
-.PHONY: tile-synth tile-outline tile-place tile-cts tile-route tile-final
+.PHONY: tile-synth tile-outline tile-place tile-place-checks tile-cts tile-route tile-final
 
 $(TILE_NETLIST): $(TILE_SOURCES) $(TILE_RTL) $(PROJECT_ROOT)/constraints/mac_tile_flow.sdc $(PROJECT_ROOT)/tools/synth.tcl
 	mkdir -p $(dir $@)
@@ -41,13 +43,24 @@ $(TILE_NETLIST): $(TILE_SOURCES) $(TILE_RTL) $(PROJECT_ROOT)/constraints/mac_til
 
 tile-synth: $(TILE_NETLIST)
 
-$(TILE_BUILD)/outline.mk: $(TILE_NETLIST) $(PROJECT_ROOT)/flow/scripts/tile_outline.tcl
-	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/tile_outline.tcl RUN_LOG_NAME_STEM=outline
+# The outline is fixed in the tile's config.mk. This shows the one that the current netlist would
+# give at the starting utilization, and how that netlist fills the fixed core.
+tile-outline: $(TILE_NETLIST)
+	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/tile_outline.tcl RUN_LOG_NAME_STEM=outline \
+	  OUTLINE_FILE=$(TILE_BUILD)/outline.mk
+	cat $(TILE_BUILD)/outline.mk
 
-tile-outline: $(TILE_BUILD)/outline.mk
+# Checks that stop the flow after placement (flow/scripts/tile_place_checks.tcl): log name, then
+# PLACED_DB or TILE_SDC settings for another database or constraints than the flow's
+tile_place_checks = $(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/tile_place_checks.tcl \
+  RUN_LOG_NAME_STEM=$(1) $(2)
 
-tile-place: $(TILE_BUILD)/outline.mk
+tile-place: $(TILE_NETLIST)
 	$(TILE_FLOW) place
+	$(call tile_place_checks,3_place_checks)
+
+tile-place-checks:
+	$(call tile_place_checks,3_place_checks,$(if $(PLACED_DB),PLACED_DB=$(PLACED_DB)) $(if $(TILE_SDC),TILE_SDC=$(TILE_SDC)))
 
 tile-cts:
 	$(TILE_FLOW) cts
