@@ -69,7 +69,8 @@
       "+test=gates",
       "+test=chain_wake",
       "+test=ahb",
-      "+test=latency"
+      "+test=latency",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,6 +32,12 @@ module mac_column_tb;
 
   mac_column dut (.*);
 
+  // The bench and the model follow the clock that scan_mode selects
+  logic          bench_clk;
+  bit            fab_clk_held;
+
+  assign bench_clk = scan_mode ? scan_clk : fab_clk;
+
   // Operand generators
   localparam int GEN_ZERO = 0;
   localparam int GEN_RANDOM = 1;
@@ -313,11 +319,13 @@ module mac_column_tb;
     fab_clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
-    forever #(period_ns / 2.0) fab_clk = ~fab_clk;
+    // a held clock falls at its usual time and stays low
+    forever #(period_ns / 2.0) fab_clk = fab_clk_held ? 1'b0 : ~fab_clk;
   end
 
   // The scan clock runs and scan_in moves, while scan_mode and scan_en stay 0 as in
   // functional use; the clock mux must keep fab_clk and the chains must stay idle.
+  // Only the capture run sets scan_mode.
   initial begin
     scan_clk = 0;
     #(3.3);
@@ -327,14 +335,14 @@ module mac_column_tb;
   // Timing inside a cycle: the test sequence acts at 1/8 of the period after the rising
   // edge, the drivers at 1/4, the checker at 3/4.
   task automatic tick(int n = 1);
-    repeat (n) @(posedge fab_clk);
+    repeat (n) @(posedge bench_clk);
     #(period_ns / 8.0);
   endtask
 
-  // Model step on every rising edge
-  always @(posedge fab_clk) begin
-    model.step(rst_n, ahb_hresetn, op_data, op_ctrl, casc_in, ahb_hsel, ahb_haddr, ahb_htrans,
-               ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready);
+  // Model step on every rising edge; scan mode holds both resets inactive
+  always @(posedge bench_clk) begin
+    model.step(rst_n | scan_mode, ahb_hresetn | scan_mode, op_data, op_ctrl, casc_in, ahb_hsel, ahb_haddr,
+               ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready);
     cycle = cycle + 1;
     if (trace && model.coef_pending)
       $display("cycle %0d: coefficient write to block %0d entry %0d = %h ends", cycle, model.coef_block,
@@ -344,7 +352,7 @@ module mac_column_tb;
   end
 
   // Operand and AHB drivers
-  always @(posedge fab_clk) begin
+  always @(posedge bench_clk) begin
     int index;
     bit takeable;
     ahb_item_t item;
@@ -412,7 +420,7 @@ module mac_column_tb;
   end
 
   // Checker
-  always @(posedge fab_clk) begin
+  always @(posedge bench_clk) begin
     logic [73:0] got;
     logic [73:0] expected;
     int products;
@@ -1179,6 +1187,98 @@ module mac_column_tb;
     $display("FIGURE latency_float_cycles 10");
   endtask
 
+  // Capture mode switches the column to scan_clk. Both switches are made while both clocks
+  // are low, so that the clock mux gives no short pulse.
+  task automatic enter_capture();
+    fab_clk_held = 1;
+    if (fab_clk)
+      @(negedge fab_clk);
+    @(negedge scan_clk);
+    #(1.0);
+    scan_mode = 1;
+  endtask
+
+  task automatic leave_capture();
+    @(negedge scan_clk);
+    #(1.0);
+    scan_mode = 0;
+    fab_clk_held = 0;
+  endtask
+
+  // capture mode: traffic on scan_clk with every gate open, resets that do nothing, and a
+  // return to fab_clk
+  task automatic test_capture();
+    int first_edge;
+    load_coefficients();
+    ahb_wait();
+    casc_in_kind = 1;
+    coef_use_pct = 30;
+    configure_all(2, 1, 1);
+    // tile 3 idle, so that its gate is closed when capture mode starts
+    ahb_write(12'(4 * 6), 32'(block_cfg(0, 2, 1, 1, 0, 0, 1, 0)));
+    ahb_write(12'(4 * 7), 32'(block_cfg(0, 2, 1, 1, 0, 0, 1, 0)));
+    start_traffic();
+    tick(60);
+
+    // M9 traffic carried over into capture mode with operands in flight
+    enter_capture();
+    first_edge = cycle;
+    tick(30);
+    ahb_read(12'h040);
+    ahb_read(12'(4 * 6));
+    ahb_write(12'(4 * 6), 32'(block_cfg(1, 2, 0, 1, 0, 1, 1, 1)));
+    gen_kind[6] = GEN_INT;
+    random_coefficient_writes(6);
+    tick(30);
+
+    // FP32 along the whole chain, written and run on scan_clk
+    configure_all(3, 1, 0);
+    casc_in_kind = 2;
+    special_pct = 3;
+    tick(80);
+
+    // neither reset acts in capture mode, during traffic and with transfers in progress
+    rst_n = 0;
+    tick(6);
+    rst_n = 1;
+    tick(20);
+    ahb_hresetn = 0;
+    for (int k = 0; k < BLOCKS; k += 3)
+      ahb_read(12'(4 * k));
+    ahb_write(12'(4 * 9), 32'(block_cfg(1, 4, 0, 0, 0, 1, 0, 0)));
+    gen_kind[9] = GEN_FP16;
+    tick(6);
+    ahb_hresetn = 1;
+    ahb_wait();
+    tick(20);
+
+    // floating point to integer on scan_clk, with the drain rule
+    configure_all(2, 1, 1);
+    casc_in_kind = 1;
+    tick(30);
+    $display("capture mode: %0d edges of scan_clk", cycle - first_edge);
+
+    // back on fab_clk with the operands of capture mode still in flight
+    leave_capture();
+    tick(40);
+
+    // each reset alone in functional mode, with an access in the first cycle after it
+    rst_n = 0;
+    tick(4);
+    rst_n = 1;
+    ahb_read(12'(4 * 2));
+    tick(30);
+    ahb_wait();
+    ahb_hresetn = 0;
+    tick(4);
+    ahb_hresetn = 1;
+    ahb_read(12'(4 * 2));
+    configure_all(0, 1, 1);
+    tick(40);
+    stop_traffic();
+    tick(40);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1235,6 +1335,7 @@ module mac_column_tb;
     scan_mode = 0;
     scan_en = 0;
     scan_in = 0;
+    fab_clk_held = 0;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("keep_going=%d", keep_going))
       keep_going = 0;
@@ -1272,6 +1373,7 @@ module mac_column_tb;
       "chain_wake": test_chain_wake();
       "ahb": test_ahb();
       "latency": test_latency();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", test));
     endcase
     ahb_wait();
