@@ -129,11 +129,13 @@ Tile
 ~~~~
 
 The tile's outline is set from its synthesized cell area after scan at 54% starting
-utilization, twice as wide as high, snapped to whole rows and tracks. From the netlist
-synthesized with the RTL of this plan: 24,138 cells with 4,062 flops and 3,317 um2, 3,613
-um2 after the scan swap, which gives a core of 6,690 um2 and a die of 119.232 x 59.670 um,
-53.7% at the start. The flop count is higher than the plan's first estimate of 2,900 because
-the multiplier keeps its pairs of sum and carry registered twice (S3 and S4).
+utilization, twice as wide as high, snapped to whole rows and tracks. The netlist synthesized at
+RTL freeze has 24,337 cells with 4,062 flops and 3,324 um2, 3,620 um2 after the scan swap. At
+54% that asks for 6,704 um2 of core, which snaps to 213 rows of 0.27 um and a core of 117.072 x
+57.510 um (6,733 um2, 53.8% at the start) inside a die of 119.232 x 59.670 um. The flop count
+is higher than the first estimate of 2,900, because the multiplier registers its sum and carry
+pairs at both S3 and S4 and the floating-point back end carries its own exponent pipeline. The
+cell count is within 2% of the 24,000 estimate, so ``COEF_DEPTH`` stays at 8.
 
 The block 2k fills the south half of the tile and block 2k+1 the north half. Operand and
 configuration pins are on the west edge in front of their block, results on the east edge,
@@ -189,6 +191,13 @@ adds its own flops nearest tile k/2 in front of chain k, which gives 16 chains. 
 flop has only an inverted output, so a chain inverts its data at every flop, which the shift
 simulation accounts for.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands in commit 934c8dc, the last commit that changed it. The tile's
+outline above is fixed in its flow settings, and the column's outline is built on it. Later RTL changes need a reason from a
+report, a review or a failing test.
+
 Verification
 ------------
 
@@ -200,3 +209,10 @@ command does not: scan shift through all 16 chains, a four-state simulation in w
 control output is unknown after reset, flat timing of the column with each tile's parasitics,
 column skew, the tile's utilization, channel width, pin sides, SLVT share at each level and
 the IR maps per rail.
+
+Mutants that the benches do not catch, in the draw of the sign-off runs: in the tile, the lost
+or inverted reset of a control delay line in the upper block, whose stale bits arrive when
+the products and the chain input are zero anyway; in the column, three mutants that only keep
+a clock gate open more often (the wake term stuck at 1, the control reset register stuck at 0,
+the reset term of the gate inverted), which by the specification changes no port. Their
+equivalence proofs did not finish in the sign-off command's time, so they count as survivors.
