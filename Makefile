@@ -11,6 +11,7 @@ include tests/cases/own_checks.mk
 include tests/cases/flow_checks.mk
 
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 6
 CI_OUT = build/ci
 TILE_OUT = build/signoff/mac_tile
 COLUMN_OUT = build/signoff/mac_column
@@ -19,7 +20,7 @@ RTL_LIST = $(CI_OUT)/rtl.f
 TILE_PLACED_DEF = $(TILE_BUILD)/def/3_place.def
 
 # Results of each step go to a log; the step fails on a verdict other than the one expected
-run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run $(1) > $(CI_OUT)/$(2).log 2>&1; status=$$?; \
+run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(CI_OUT)/$(2).log 2>&1; status=$$?; \
   tail -3 $(CI_OUT)/$(2).log; test $$status -eq 0 && grep -q "$(3)" $(CI_OUT)/$(2).log
 
 .PHONY: test print-test-steps fp-cases rtl-list xprop bench-tile bench-column early-tile early-column \
@@ -82,11 +83,11 @@ signoff: signoff-tile signoff-column own-checks
 
 signoff-tile:
 	$(MAKE) tile-place tile-cts tile-route tile-final tile-def DEF_STAGE=6_final tile-views
-	$(SIGNOFF) run signoff/mac_tile.toml --out $(TILE_OUT)
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_tile.toml --out $(TILE_OUT)
 
 signoff-column:
 	$(MAKE) column-final
-	$(SIGNOFF) run signoff/mac_column.toml --out $(COLUMN_OUT)
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column.toml --out $(COLUMN_OUT)
 
 own-checks:
 	python3 scripts/flat_timing.py $(FLAT_INPUTS) --sdc func=constraints/mac_column_func.sdc \
