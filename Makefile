@@ -11,6 +11,7 @@ include tests/cases/own_checks.mk
 include tests/cases/flow_checks.mk
 
 SIGNOFF ?= signoff
+comma := ,
 SIGNOFF_CORES ?= 6
 CI_OUT = build/ci
 TILE_OUT = build/signoff/mac_tile
@@ -19,7 +20,8 @@ FUNC_SDC = constraints/mac_column_func.sdc
 RTL_LIST = $(CI_OUT)/rtl.f
 TILE_PLACED_DEF = $(TILE_BUILD)/def/3_place.def
 
-# Results of each step go to a log; the step fails on a verdict other than the one expected
+# Each run goes to a log; the step fails on a non-zero exit or a verdict other than the one
+# expected. Commas inside a call's arguments are written as $(comma).
 run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(CI_OUT)/$(2).log 2>&1; status=$$?; \
   tail -3 $(CI_OUT)/$(2).log; test $$status -eq 0 && grep -q "$(3)" $(CI_OUT)/$(2).log
 
@@ -52,10 +54,10 @@ case-xprop: rtl-list
 
 # Testbenches and mutants on the RTL, at each level
 bench-tile:
-	$(call run_signoff,signoff/mac_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile_bench,tile_bench,SIGNOFF PARTIAL)
+	$(call run_signoff,signoff/mac_tile.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/tile_bench,tile_bench,SIGNOFF PARTIAL)
 
 bench-column:
-	$(call run_signoff,signoff/mac_column.toml --only lock,design,bench,mutants --out $(CI_OUT)/column_bench,column_bench,SIGNOFF PARTIAL)
+	$(call run_signoff,signoff/mac_column.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/column_bench,column_bench,SIGNOFF PARTIAL)
 
 # The tile through global and detailed placement, held to its floorplan, and proved equal to the RTL
 tile-placed-def: tile-place
