@@ -54,10 +54,10 @@ case-xprop: rtl-list
 
 # Testbenches and mutants on the RTL, at each level
 bench-tile:
-	$(call run_signoff,signoff/mac_tile.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/tile_bench,tile_bench,SIGNOFF PARTIAL)
+	$(call run_signoff,signoff/mac_tile.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_OUT)/tile_bench,tile_bench,SIGNOFF PARTIAL)
 
 bench-column:
-	$(call run_signoff,signoff/mac_column.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/column_bench,column_bench,SIGNOFF PARTIAL)
+	$(call run_signoff,signoff/mac_column.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_OUT)/column_bench,column_bench,SIGNOFF PARTIAL)
 
 # The tile through global and detailed placement, held to its floorplan, and proved equal to the RTL
 tile-placed-def: tile-place
