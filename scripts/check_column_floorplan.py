@@ -88,13 +88,27 @@ def main():
             faults.append(f"u_tile_{index} is placed {orient}, not R0")
         if abs(x - tiles[0][1][1]) > 0.001:
             faults.append(f"u_tile_{index} at x {x:.3f}, out of the stack at x {tiles[0][1][1]:.3f}")
+    channels = []
     for (index, below), (_, above) in zip(tiles, tiles[1:]):
         channel = above[2] - (below[2] + tile_h)
+        channels.append(channel)
         if channel < 0 or channel > MAX_CHANNEL:
             faults.append(f"channel above u_tile_{index} is {channel:.3f} um, outside 0 to {MAX_CHANNEL} um")
+    if channels and max(channels) - min(channels) > 0.001:
+        faults.append(f"channels differ, from {min(channels):.3f} to {max(channels):.3f} um")
 
-    # Column outline: whole 100 um in height, origin on a VDD bump point
+    # Column outline: whole 100 um in height, origin on a VDD bump point, the south band below the
+    # stack deeper than the north margin above it, and strips on both sides of the tiles
     width, height = die[2] - die[0], die[3] - die[1]
+    if tiles:
+        south = tiles[0][1][2] - die[1]
+        north = die[3] - (tiles[-1][1][2] + tile_h)
+        west = tiles[0][1][1] - die[0]
+        east = die[2] - (tiles[0][1][1] + tile_w)
+        if south <= north:
+            faults.append(f"south band {south:.3f} um is not deeper than the north margin {north:.3f} um")
+        if west <= 0 or east <= 0:
+            faults.append(f"strips of {west:.3f} um (west) and {east:.3f} um (east) beside the tiles")
     if abs(height / 100.0 - round(height / 100.0)) > 1e-6:
         faults.append(f"column height {height:.3f} um is no whole number of 100 um")
     if die[0] != 0.0 or die[1] != 0.0:
@@ -191,6 +205,9 @@ def main():
         print("FAIL", fault)
     if len(faults) > 40:
         print(f"FAIL ... {len(faults) - 40} more")
+    if tiles and channels:
+        print(f"column floorplan: channels {min(channels):.3f} um, south band {south:.3f} um, north margin {north:.3f} um, "
+              f"west strip {west:.3f} um, east strip {east:.3f} um")
     print(f"column floorplan: {len(tiles)} tiles, die {width:.3f} x {height:.3f} um, {len(pins)} ports, "
           f"{len(straps['VDD'])} + {len(straps['VSS'])} M9 straps: {'FAIL' if faults else 'PASS'}")
     return 1 if faults else 0

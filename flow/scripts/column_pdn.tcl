@@ -65,13 +65,22 @@ foreach columns [list $vdd_x $vss_x] {
     }
   }
 }
-set m7_gap [expr {([lindex $vss_x 0] - [lindex $vdd_x 0]) % $m7_pitch - $m7_width}]
-set m7_offset [expr {($tile_x + [lindex $vdd_x 0] - round($core_x0 * $dbu)) % $m7_pitch}]
-set m7_tile_offset [lindex $vdd_x 0]
+# The pair starts with the rail whose column comes first within a pitch, since pdngen spaces the
+# second strap of a pair from the first
+set m7_first POWER
+set first_x [lindex $vdd_x 0]
+set m7_gap [expr {([lindex $vss_x 0] - $first_x) % $m7_pitch - $m7_width}]
+if {$m7_gap + $m7_width > $m7_pitch / 2} {
+  set m7_first GROUND
+  set first_x [lindex $vss_x 0]
+  set m7_gap [expr {([lindex $vdd_x 0] - $first_x) % $m7_pitch - $m7_width}]
+}
+set m7_offset [expr {($tile_x + $first_x - round($core_x0 * $dbu)) % $m7_pitch}]
+set m7_tile_offset $first_x
 foreach name {m7_pitch m7_gap m7_offset m7_tile_offset m7_width} {
   set $name [expr {[set $name] / double($dbu)}]
 }
-puts "column_pdn: M7 straps $m7_width um at a pair pitch of $m7_pitch um, offset $m7_offset um"
+puts "column_pdn: M7 straps $m7_width um at a pair pitch of $m7_pitch um, offset $m7_offset um, $m7_first first"
 
 # M9 pairs every 10 um: VDD straps lie 2.5 um and VSS straps 7.5 um past each 10 um line, so
 # that each bump on the 50 um grid covers two straps of its own rail. At 2.8 um the VSS strap at
@@ -87,7 +96,7 @@ define_pdn_grid -name column -voltage_domains CORE -pins {M9} -starts_with POWER
 add_pdn_stripe -grid column -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid column -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid column -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
-  -spacing $m7_gap
+  -spacing $m7_gap -starts_with $m7_first
 add_pdn_stripe -grid column -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
   -spacing [expr {$m8_pitch / 2 - $m8_width}]
 add_pdn_stripe -grid column -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
@@ -101,6 +110,6 @@ add_pdn_connect -grid column -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells [$master getName] -name tiles -voltage_domains CORE -halo {0 0 0 0} \
   -starts_with POWER
 add_pdn_stripe -grid tiles -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_tile_offset \
-  -spacing $m7_gap
+  -spacing $m7_gap -starts_with $m7_first
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078

@@ -5,6 +5,18 @@
 # would remove them, and every switching port needs one.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
+# The cascade ports have the tightest budgets, as the tile's chain registers take most of a
+# period on both sides of the column's edge, so their buffers are stronger
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match casc_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    }
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {

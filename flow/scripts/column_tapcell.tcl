@@ -1,5 +1,17 @@
 # Taps, with the rows cut around the tiles
 
+# The macro placer leaves soft blockages in the narrow gaps between the tiles and the core's edges,
+# which would close the south band and the north margin to the cells that belong there
+set block [ord::get_db_block]
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "column_tapcell: $removed soft blockages removed"
+
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
@@ -7,7 +19,6 @@ tapcell -distance 25 \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
 # Every row piece needs a tap, short strip rows beside the tiles included
-set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set taps_at {}
 foreach inst [$block getInsts] {
@@ -30,7 +41,7 @@ foreach row [$block getRows] {
     set inst [odb::dbInst_create $block $tap_master "column_tap_$added"]
     $inst setOrient [$row getOrient]
     $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus LOCKED
     incr added
   }
 }
