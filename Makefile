@@ -102,3 +102,26 @@ own-checks:
 
 clean:
 	rm -rf build/ci build/mac_tile build/mac_column build/signoff build/own_checks
+
+# Hand-off views for chip integration, from the signed-off layouts and the sign-off runs' outputs
+HANDOFF = build/handoff
+COLUMN_FINAL_DEF ?= $(COLUMN_RESULTS)/6_final.def
+COLUMN_FINAL_GDS ?= $(COLUMN_RESULTS)/6_final.gds
+
+views:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ir
+	cp $(COLUMN_FINAL_GDS) $(HANDOFF)/mac_column.gds
+	cp $(TILE_VIEWS)/mac_tile.lef $(TILE_VIEWS)/mac_tile_SS.lib $(TILE_VIEWS)/mac_tile_TT.lib $(TILE_VIEWS)/mac_tile_FF.lib $(HANDOFF)/
+	cp $(COLUMN_OUT)/layout/final.v $(HANDOFF)/mac_column.v
+	cp $(TILE_OUT)/layout/final.v $(HANDOFF)/mac_tile.v
+	for corner in SS TT FF; do \
+	  cp $(COLUMN_OUT)/parasitics/$$corner.spef $(HANDOFF)/mac_column_$$corner.spef && \
+	  cp $(TILE_OUT)/parasitics/$$corner.spef $(HANDOFF)/mac_tile_$$corner.spef || exit 1; \
+	done
+	cp constraints/mac_column_func.sdc constraints/mac_column_shift.sdc constraints/mac_tile_func.sdc \
+	  constraints/mac_tile_shift.sdc $(HANDOFF)/
+	python3 scripts/pin_order.py $(COLUMN_FINAL_DEF) --out $(HANDOFF)/mac_column.pins
+	python3 scripts/pin_order.py $(TILE_BUILD)/def/6_final.def --out $(HANDOFF)/mac_tile.pins
+	python3 scripts/ir_maps.py $(COLUMN_OUT)/ir --out $(HANDOFF)/ir/column
+	python3 scripts/ir_maps.py $(TILE_OUT)/ir --out $(HANDOFF)/ir/tile
+	@echo "hand-off views in $(HANDOFF)"
