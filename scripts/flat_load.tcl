@@ -69,19 +69,44 @@ set_propagated_clock [all_clocks]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  stop "report_parasitic_annotation gave no count of unannotated drivers"
+}
+set listed 0
 set missing {}
+set bare_ports {}
 foreach line [split $annotation "\n"] {
   if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
     continue
   }
+  incr listed
+
+  # A port is no pin, and get_nets -of_objects refuses it. Its own net needs no parasitics
+  # when it reaches nothing, such as an input that no logic reads.
   set pins [get_pins -quiet $name]
   if {[llength $pins] == 0} {
-    set pins [get_ports -quiet $name]
+    if {[llength [get_ports -quiet $name]] == 0} {
+      stop "report_parasitic_annotation names $name, which is neither a pin nor a port"
+    }
+    set net [get_nets -quiet $name]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend missing $name
+    } else {
+      lappend bare_ports $name
+    }
+    continue
   }
+
   set net [get_nets -quiet -of_objects $pins]
   if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend missing $name
   }
+}
+if {$listed < $unannotated} {
+  stop "report_parasitic_annotation counts $unannotated unannotated drivers and lists $listed"
+}
+if {[llength $bare_ports] > 0} {
+  puts "[llength $bare_ports] ports without parasitics reach no cell, such as [lrange $bare_ports 0 4]"
 }
 if {[llength $missing] > 0} {
   stop "[llength $missing] driven nets have no parasitics, such as [lrange $missing 0 4]"
