@@ -88,7 +88,7 @@ signoff-tile:
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_tile.toml --out $(TILE_OUT)
 
 signoff-column:
-	$(MAKE) column-final
+	$(MAKE) column-eco
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column.toml --out $(COLUMN_OUT)
 
 own-checks:
@@ -105,8 +105,8 @@ clean:
 
 # Hand-off views for chip integration, from the signed-off layouts and the sign-off runs' outputs
 HANDOFF = build/handoff
-COLUMN_FINAL_DEF ?= $(COLUMN_RESULTS)/6_final.def
-COLUMN_FINAL_GDS ?= $(COLUMN_RESULTS)/6_final.gds
+COLUMN_FINAL_DEF ?= $(COLUMN_ECO_RESULTS)/6_final.def
+COLUMN_FINAL_GDS ?= $(COLUMN_ECO_RESULTS)/6_final.gds
 
 views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ir

@@ -68,6 +68,87 @@ scanshared  d     6_final    +35.7  0    +9.2   0         0           scan_out p
                                                                       chain/0 and chain/1.
 ==========  ====  =========  =====  ===  =====  ========  ===  =====  ============================================================
 
+Column
+------
+
+The column (mac_column) is built by ``make column-final`` and ``make column-eco`` and judged by
+``signoff run signoff/mac_column.toml``. Slacks are in ps at the slow corner and TNS in ns, from
+the flow's report unless the note names sign-off. Hold is the flow's worst hold. Overflow is the
+global placement overflow at 3_5, or the global route overflow ("adj" where it is only above the
+adjusted capacity, with free tracks left). DRC counts the router's violations, and area is the
+top's own cell area in um2 (tiles not counted) or, where a percentage is given, the core
+utilization with the tiles. Trial runs that repeat a figure are merged into one row.
+
+The column "from" gives the files a run was built from:
+
+- s: stand-in tile views (a 110.97 x 55.35 um LEF and a scalar Liberty) with the column's hooks
+  before commit b61617b, in build/mac_column/orfs_standin.
+- r: the tile views of 17:23 (119.232 x 59.670 um, 133 ps of clock insertion at SS) and the
+  column files as committed in b61617b, in build/mac_column.
+- p: r with the V6 cut pitch in flow/scripts/column_pdn.tcl (column_v6_cut_pitch).
+- v: p on the tile views of commit f1e5839, written from the routed tile (178 ps of insertion at
+  SS), with the ECO stage flow/scripts/column_eco.tcl; sign-off in build/signoff/mac_column.
+
+===============  ====  ============  ========  ======  ========  ==========  ===  =====  ==================================================
+run              from  stage         WNS       TNS     hold      overflow    DRC  area   note
+===============  ====  ============  ========  ======  ========  ==========  ===  =====  ==================================================
+synth-1, -2      s     synthesis     +2 est                                       1,210  7,971 cells, 3,122 flops, tile as a black box.
+fp-1 to -3       s     2_4 pdn                                                           MPL-0005 (stand-in pins off the M5 tracks), then
+                                                                                         PDN-0233 (tile grid empty). Passed on fp-3.
+place-2 to -8    s     3_6           -1,193    -678.0            0.098                   Port buffers legalised out of the strip fences,
+                                     to +124   to 0              to 0.093                then fences released before resizing.
+cts-1 to -4      s     4_1           -86.5     -2.08   -117.2                            Trial trees. The hold repair hit its buffer limit
+                                     to +27.3                                            (3,223 to 3,905 buffers).
+place-13         s     3_5           +75.2     0       -4.3      0.087            80.1%  Port buffers kept, north band fenced for the
+                                                                                         casc_out buffers. Early run partial, every judged
+                                                                                         check passed.
+real-1, -2       r     floorplan                                                         PDN-0175 (pair order of the tile's pins), then
+                                                                                         GPL-0301 (south band closed by soft blockages).
+real-3           r     3_6           +52       0                                  92.4%  129.6 x 500 um outline.
+cts-r1 to -r5    r     4_1           -159.8    -0.18   -91.1                             Own split branches (gates, registers). The cascade
+                                     to -35.5          to +11.1                          ports missed by 35 to 41 ps.
+cts-r6, -r7      r     4_1           -15.6     0       +10.0                             Stock tree on the clock mux with LVT buffers
+                                     to +11.2                                            (-buf_list), latency 466 ps.
+grt-r1           r     5_1 failed                                25,633                  West strip 5.6 um, 155% of the tracks at (4.6,
+                                                                                         306.7) (column_west_strip).
+grt-r2           r     5_1           +3.5      0       +6.8      4,158 adj               West strip 10.46 um, die 134.46 x 500 um.
+final-r1         r     6_final       -1.5      -0.002  +7.8                  0    2,735  Sign-off ir: VSS 4.57% in the north margin
+                                                                                         (column_north_straps).
+final-r3, -r4    r     6_final       +3.4      0       +12.5                 0           North margin M7 straps. Sign-off: ir VSS 0.90%,
+                                                                                         shift hold -25.3 ps (column_clock_mux).
+final-r5         r     6_final       -2.6      -0.004  +14.0                 0           Clock mux fixed in the south band. Shift hold
+                                                                                         passed, func setup -6.1 ps at sign-off.
+final-r6         r     6_final       -8.3      -0.008  +8.6                  0           Setup margin 15, worse, reverted.
+final-r7 to -r9  r     5_1, 6_final  -54.2     -0.730  +10.1     1,571 adj   0           Hold margin 10 failed global route (GRT-0116); a
+                                                                                         route reserve of 0.15 passed it but made the
+                                                                                         coefficient broadcast slow. Reverted.
+final-r10        r     6_final       -2.6      -0.004  +14.0     ~4,100 adj  0    2,767  Same as final-r5. Sign-off: setup -6.1 and -1.1
+                                                                                         ps, ir passed, drc 21,976 V6.S.1-2-3
+                                                                                         (column_v6_cut_pitch).
+eco-1            r     scratch ECO   +2.7              +8.8                  0    2,745  Four delay cells removed by name. Sign-off timing
+                                                                                         group passed (column_eco).
+skew-10          r     flat timing                                                       Clock spread 105.0 ps at SS against 100
+                                                                                         (column_tree_balance).
+final-r11        p     6_final       -23.5     -0.890                        0           V6 markers 27,146 to 0 in the V6 rules of the
+                                                                                         platform's deck (column_v6_cut_pitch). Old views,
+                                                                                         so the tree was built again in final-r12.
+final-r12        v     6_final       -27.2     -0.145  +7.6      1,771 adj   0    90%    Tree rebuilt on the new views. With the routed
+                                                                                         tree's port budgets and extracted wires: -17.3 ps,
+                                                                                         21 endpoints, all at the cascade ports.
+eco-r12a         v     ECO           -17.3     -0.044  +7.6                  0           15 casc_out port buffers removed. casc_out met,
+                                                                                         but sign-off's electrical group failed on
+                                                                                         port_buffers (column_eco). Replaced.
+eco-r12          v     ECO           -17.3     -0.024  +7.6                  0           20 cascade port buffers resized to BUFx6f LVT.
+                                                                                         Three endpoints miss: casc_in[23] -17.3,
+                                                                                         casc_out[27] -4.2, casc_in[26] -2.4 ps
+                                                                                         (column_eco).
+signoff-r12      v     signoff       -18.4     -0.023  +3.9                  0    2,681  Whole run, FAIL: 25 passed, failed structure,
+                                                                                         equiv, rtl, slack (casc_in), record. drc passed,
+                                                                                         ir VDD 0.75%, VSS 1.14% at 90.84 mW
+                                                                                         (column_signoff).
+===============  ====  ============  ========  ======  ========  ==========  ===  =====  ==================================================
+
+
 Records
 -------
 
@@ -77,3 +158,11 @@ Records
 - tile_scan_out_net.rst: a net of its own for each scan output before the chains are hung on.
 - tile_place_checks.rst: the checks after placement, and the scan port buffers they found off
   the supply.
+- column_west_strip.rst: the west strip widened from 5.6 to 10.46 um for its vertical wiring.
+- column_north_straps.rst: M7 straps carried through the north margin for its VSS rails.
+- column_clock_mux.rst: the clock mux fixed in the south band between the clock pins.
+- column_tree_balance.rst: the tree balanced against the tile's view, before and after the view
+  was written from the routed tile.
+- column_v6_cut_pitch.rst: the cut pitch of the strips' rail via stacks.
+- column_eco.rst: the ECO stage on the routed column.
+- column_signoff.rst: the whole sign-off run of the column.

@@ -102,7 +102,9 @@ add_pdn_stripe -grid column -layer M8 -width $m8_width -pitch $m8_pitch -offset 
 add_pdn_stripe -grid column -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
   -spacing [expr {$m9_pitch / 2 - $m9_width}]
 add_pdn_connect -grid column -layers {M1 M2}
-add_pdn_connect -grid column -layers {M2 M7}
+# The strips' rail stacks take the tiles' cut pitch, because pdngen's default V6 arrays stand
+# 34 nm apart and break the deck's V6 spacing.
+add_pdn_connect -grid column -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid column -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid column -layers {M8 M9} -cut_pitch 0.114
 

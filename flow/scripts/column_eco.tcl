@@ -1,0 +1,186 @@
+# Timing ECO on the routed column
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(COLUMN_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set eco_dir $::env(COLUMN_ECO_RESULTS)
+file mkdir $eco_dir
+set block [ord::get_db_block]
+
+# Hold that a removed delay cell must leave at the fast corner. The extracted parasitics read hold
+# within a few ps of sign-off, so the margin is the sign-off hold uncertainty again.
+set hold_keep 8
+
+proc column_setup_misses {} {
+  find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1
+}
+
+proc column_report {label} {
+  set misses [column_setup_misses]
+  puts [format "column_eco: %s setup %.2f ps, tns %.2f ps, %d endpoints below zero, hold %.2f ps" \
+    $label [sta::worst_slack -max] [sta::total_negative_slack -max] [llength $misses] \
+    [sta::worst_slack -min]]
+  foreach path $misses {
+    puts [format "column_eco:   %8.2f  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  llength $misses
+}
+
+if {[column_report before] == 0} {
+  puts "column_eco: no setup miss, the database is written unchanged"
+  write_db $eco_dir/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_dir/6_1_fill.sdc
+  return
+}
+set_thread_count $::env(NUM_CORES)
+
+# Placement and connections before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# A cell that meets a port, which sign-off wants buffered
+proc column_at_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Delay cells and buffers on the failing paths come out where the fast corner's hold allows.
+# Port buffers stay, and may only be resized.
+set removed {}
+set removed_nets {}
+set sized {}
+foreach path [column_setup_misses] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $pin direction] ne "output"} continue
+    set name [get_full_name $cell]
+    if {[lsearch -exact $removed $name] >= 0} continue
+    if {![regexp {^(HB|BUF)} [get_property $cell ref_name]]} continue
+    if {[column_at_port [$block findInst $name]]} {
+      lappend sized $name
+      continue
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set hold [sta::worst_slack -min]
+    catch {set hold [get_property [find_timing_paths -path_delay min -through $pin] slack]}
+    if {$hold - $delay < $hold_keep} continue
+    lappend removed $name
+    foreach net [list [get_nets -of_objects $pin] [get_nets -of_objects $input]] {
+      lappend removed_nets [get_full_name $net]
+    }
+  }
+}
+puts "column_eco: [llength $removed] delay cells come out: $removed"
+
+remove_fillers
+global_route -start_incremental
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+
+# Port buffers on the failing paths take the drive and threshold that give the most setup slack
+# while the fast corner keeps its hold margin
+proc column_slack_through {pin delay} {
+  set paths [find_timing_paths -through $pin -path_delay $delay]
+  if {$paths eq ""} {
+    return 1e9
+  }
+  get_property $paths slack
+}
+set buffer_masters {}
+foreach pattern {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f} {
+  foreach flavour {R L} {
+    lappend buffer_masters ${pattern}_ASAP7_75t_$flavour
+  }
+}
+foreach name [lsort -unique $sized] {
+  set cell [get_cells $name]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set original [get_property $cell ref_name]
+  set best_master $original
+  set best [column_slack_through $output max]
+  unset_dont_touch $cell
+  foreach master $buffer_masters {
+    replace_cell $cell $master
+    set setup [column_slack_through $output max]
+    set hold [column_slack_through $output min]
+    if {$setup > $best && $hold >= $hold_keep} {
+      set best $setup
+      set best_master $master
+    }
+  }
+  replace_cell $cell $best_master
+  set_dont_touch $cell
+  if {$best_master ne $original} {
+    puts [format "column_eco: %s %s -> %s, %.2f ps" $name $original $best_master $best]
+  }
+}
+
+# Sizing on the failing paths alone, with the hold margin kept. The extracted parasitics stay in
+# use, since the global routing estimate reads the column twice as many misses as extraction.
+repair_timing -setup -few_cells -skip_pin_swap -hold_margin $hold_keep
+
+# New and resized cells are legalised, the rest stays where it was
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+set cells_touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr cells_touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name $removed_nets {
+  dict set touched $name 1
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "column_eco: [llength $removed] cells removed, $cells_touched cells added, resized or moved, $rerouted nets rerouted"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 0
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $eco_dir/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_dir/6_1_fill.sdc
