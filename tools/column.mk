@@ -28,7 +28,7 @@ COLUMN_DONT_USE = *DFFHQx4* *DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFFASRH
 COLUMN_NETLIST = $(COLUMN_BUILD)/synth/mac_column.v
 
 .PHONY: column-synth column-import column-floorplan column-place column-place-repair column-cts column-grt \
-  column-route column-final column-sources
+  column-route column-final column-eco column-sources
 column-synth: $(COLUMN_NETLIST)
 
 $(COLUMN_NETLIST): $(COLUMN_RTL) constraints/mac_column_func.sdc
@@ -84,6 +84,18 @@ column-route: column-grt
 # GDS merged with the tile's, the final DEF and the report
 column-final: column-route
 	$(COLUMN_ORFS) $(COLUMN_IMPORTED) finish
+
+# Timing ECO on the routed column, as a variant of its own: the ECO script writes 6_1_fill of the
+# variant, which the flow's final report and GDS merge then take up
+COLUMN_ECO_RESULTS = $(COLUMN_BUILD)/orfs/results/asap7/mac_column/eco
+COLUMN_ECO_ORFS = $(subst FLOW_VARIANT=$(or $(COLUMN_VARIANT),base),FLOW_VARIANT=eco,$(COLUMN_ORFS))
+
+column-eco: column-final
+	mkdir -p $(COLUMN_ECO_RESULTS)
+	$(COLUMN_ORFS) $(COLUMN_IMPORTED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/column_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco COLUMN_ECO_RESULTS=$(CURDIR)/$(COLUMN_ECO_RESULTS)
+	cp -p $(COLUMN_RESULTS)/1_2_yosys.v $(COLUMN_RESULTS)/1_2_yosys.sdc $(COLUMN_RESULTS)/6_final.sdc $(COLUMN_ECO_RESULTS)/
+	$(COLUMN_ECO_ORFS) do-6_report do-gds
 
 # Supply sources of the sign-off configuration from the final layout's M9 straps
 column-sources: column-final
