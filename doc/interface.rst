@@ -384,6 +384,6 @@ produces 64 products of 9x9 a cycle, and in FP32 16 multiply-adds a cycle.
 Scan
 ----
 
-There are 16 chains. Chain k runs from ``scan_in[k]`` through the top's own flip-flops nearest
-tile k/2 and then through chain k mod 2 of that tile to ``scan_out[k]``. Shift runs on
+There are 16 chains. Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile k/2 and
+then through the top's own flip-flops nearest that tile to ``scan_out[k]``. Shift runs on
 ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1.

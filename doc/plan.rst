@@ -187,9 +187,11 @@ Scan
 ----
 
 Each tile has two chains, stitched by location after a first global placement, and the top
-adds its own flops nearest tile k/2 in front of chain k, which gives 16 chains. ASAP7's scan
-flop has only an inverted output, so a chain inverts its data at every flop, which the shift
-simulation accounts for.
+adds its own flops nearest tile k/2 after the tile's chain k mod 2, which gives 16 chains. The
+top's flops come after the tile's chain, not before it as the first plan had them, so that a
+tile's scan inputs stay on the column's scan input ports as in the RTL and the equivalence of
+the tile's pins holds without an exception. ASAP7's scan flop has only an inverted output, so
+a chain inverts its data at every flop, which the shift simulation accounts for.
 
 RTL freeze
 ----------
