@@ -88,6 +88,9 @@ The column "from" gives the files a run was built from:
 - p: r with the V6 cut pitch in flow/scripts/column_pdn.tcl (column_v6_cut_pitch).
 - v: p on the tile views of commit f1e5839, written from the routed tile (178 ps of insertion at
   SS), with the ECO stage flow/scripts/column_eco.tcl; sign-off in build/signoff/mac_column.
+- w: v with each chain stitched through its tile first and a delay buffer on tile 0's clock
+  (column_cascade_skew), rebuilt from global placement; sign-off in build/signoff/mac_column,
+  and the runs with some checks only in build/mac_column/signoff_r13_slack and _logic.
 
 ===============  ====  ============  ========  ======  ========  ==========  ===  =====  ==================================================
 run              from  stage         WNS       TNS     hold      overflow    DRC  area   note
@@ -146,6 +149,36 @@ signoff-r12      v     signoff       -18.4     -0.023  +3.9                  0  
                                                                                          equiv, rtl, slack (casc_in), record. drc passed,
                                                                                          ir VDD 0.75%, VSS 1.14% at 90.84 mW
                                                                                          (column_signoff).
+place-r13        w     3_6           +32.4     0       +3.2      0.095            2,005  Chains stitched with each tile's own chain first,
+                                                                                         so the tiles' scan_in pins stay on the column
+                                                                                         ports.
+cts-r13a         w     4_1           -41.5             +14.2                             Tree as before. Tiles 3 to 8 ps early by midway
+                                                                                         arrivals. All misses at casc_in into tile 0.
+cts-r13b         w     4_1           -21.2             +4.0                              Delay buffer after each early tile's gate, all
+                                                                                         eight: casc_out[27] -18.4 ps. Reverted to the
+                                                                                         cascade input tile alone.
+cts-r13c         w     4_1           -21.2             +4.0                              Tile 0 alone, one BUFx6f RVT
+                                                                                         (column_cascade_skew). casc_in hold 6.4 ps and
+                                                                                         casc_out +5.0 ps on the written database.
+grt-r13          w     5_1           -18.2     -0.051  -3.0      272 adj          2,907  5,061 hold buffers.
+final-r13        w     6_final       -11.2     -0.153  -3.4                  0    2,907  30,362 cells, 89.9%. Misses at the cascade ports
+                                                                                         only.
+eco-r13          w     ECO           -4.2      -0.005  -3.4                  0    2,912  50 cells resized (21 casc_out and 2 casc_in port
+                                                                                         buffers, 27 hold buffers beside ports), 103 nets
+                                                                                         rerouted. One miss left in the flow, casc_in[23].
+so-r13           w     signoff       -13.0     -0.018  +0.7                              slack and electrical only: casc_in[23] -13.0 ps, 3
+                                                                                         endpoints; hold +0.7 ps at casc_in. equiv and rtl
+                                                                                         alone: passed.
+signoff-r13a     w     signoff                                                           Whole run stopped after 2 minutes: crossings found
+                                                                                         the 16 scan_in ports into the tiles' scan_in pins
+                                                                                         unlisted. Now listed as scheme other
+                                                                                         (column_signoff).
+signoff-r13      w     signoff       -13.0     -0.018  +0.7                  0    2,696  Whole run, FAIL: 28 passed, record failed on its
+                                                                                         stale pending row (since removed), slack open
+                                                                                         (casc_in). equiv, rtl and crossings passed; ir VDD
+                                                                                         0.81%, VSS 0.90% at 91.09 mW (column_signoff).
+flat-r13         w     flat timing   -10.4     -0.067  -12.5                             casc_in into tile 0 misses setup and FF hold flat.
+                                                                                         Clock spread 46.9 ps at SS (column_cascade_skew).
 ===============  ====  ============  ========  ======  ========  ==========  ===  =====  ==================================================
 
 
@@ -165,4 +198,5 @@ Records
   was written from the routed tile.
 - column_v6_cut_pitch.rst: the cut pitch of the strips' rail via stacks.
 - column_eco.rst: the ECO stage on the routed column.
-- column_signoff.rst: the whole sign-off run of the column.
+- column_cascade_skew.rst: tile 0's clock delayed against the cascade input budget.
+- column_signoff.rst: the whole sign-off runs of the column.

@@ -1,15 +1,32 @@
 name,figure,value
+mac_column,bench_cycles,2085
+mac_column,bench_fp32_madd_per_cycle,16
+mac_column,bench_latency_float_cycles,10
+mac_column,bench_latency_integer_cycles,8
+mac_column,bench_products_9x9_per_cycle,64
+mac_column,cell_area_um2,2695.94
+mac_column,core_area_um2,66515.3
+mac_column,die_area_um2,67230
+mac_column,excepted_endpoints,32
+mac_column,exceptions,8
+mac_column,hold_slack_ns,0.000744
+mac_column,period_ns,1.176
+mac_column,power_mw,91.0865
+mac_column,setup_slack_ns,-0.013016
+mac_column,synth_cells,7948
+mac_column,timed_endpoints,20226
+mac_column,wire_length_um,172731
 mac_tile,bench_cycles,2041
 mac_tile,bench_products_9x9_per_cycle,8
-mac_tile,cell_area_um2,3797.03
+mac_tile,cell_area_um2,3819.65
 mac_tile,core_area_um2,6732.81
 mac_tile,die_area_um2,7114.57
 mac_tile,excepted_endpoints,0
 mac_tile,exceptions,2
-mac_tile,hold_slack_ns,0.009507
+mac_tile,hold_slack_ns,0.005209
 mac_tile,period_ns,1.176
-mac_tile,power_mw,10.1903
-mac_tile,setup_slack_ns,0.041483
-mac_tile,synth_cells,24337
+mac_tile,power_mw,10.2474
+mac_tile,setup_slack_ns,0.022286
+mac_tile,synth_cells,24203
 mac_tile,timed_endpoints,16676
-mac_tile,wire_length_um,128537
+mac_tile,wire_length_um,128173

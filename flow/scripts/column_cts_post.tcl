@@ -23,22 +23,97 @@ proc column_tile_insertion {liberty slew} {
   expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
-proc column_mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$sum / [llength $pins]}
+# Clock arrival at a tile's clock pin as a setup check captures there, the early one
+proc column_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set head "(fab_clk ^) r "
+  set at [string first $head $text]
+  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
+  return $early
 }
 
-# Balance of the tree: the top's port registers against the tile's registers, which lie the
-# tile's insertion delay behind its clock pin
-set port_registers [get_pins -of_objects [get_cells {u_operand_staging_* u_result_staging_*}] -filter "name == CLK"]
-set tile_clocks [get_pins u_tile_*/clk]
-set slew [get_property [lindex $tile_clocks 0] slew_max_rise]
-set insertion [column_tile_insertion $::env(COLUMN_TILE_SS) $slew]
-puts [format "column_cts_post: port registers at %.1f ps, tile registers at %.1f ps (clock pin + %.1f)" \
-  [column_mean_arrival $port_registers] [expr {[column_mean_arrival $tile_clocks] + $insertion}] $insertion]
+# Tile registers against the registers that the port budgets reference, at the slow corner
+proc column_tile_gaps {mean scene} {
+  set gaps {}
+  for {set index 0} {$index < 8} {incr index} {
+    set pin [get_pins u_tile_$index/clk]
+    set slew [get_property $pin slew_max_rise]
+    set registers [expr {[column_arrival $pin $scene] + [column_tile_insertion $::env(COLUMN_TILE_SS) $slew]}]
+    dict set gaps $index [expr {$registers - $mean}]
+  }
+  return $gaps
+}
+
+# Registers that the port budgets count from, and each tile against their mean
+set sinks [::clock_arrival::sinks fab_clk]
+set scene [lindex [dict keys $sinks] 0]
+foreach name [dict keys $sinks] {
+  if {[string match -nocase *slow* $name]} {
+    set scene $name
+  }
+}
+set port_registers [dict get $sinks $scene]
+set mean [::clock_arrival::mean $port_registers]
+set arrivals [dict values $port_registers]
+puts [format "column_cts_post: %d registers at %.1f ps (%.1f to %.1f), scene %s" [llength $arrivals] \
+  $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scene]
+set gaps [column_tile_gaps $mean $scene]
+dict for {index gap} $gaps {
+  puts [format "column_cts_post: u_tile_%d registers %+.1f ps from the mean" $index $gap]
+}
+
+# A tile that takes the column's cascade inputs and whose registers come early would need them
+# sooner than their port budget allows, since the tile's own budget for them is the same. A delay
+# buffer goes between its clock gate and its branch of the tree, of the size that brings it nearest
+# the mean, and hold repair below mends what it moves. The other tiles stay, because a later tile 7
+# costs the cascade output budget and any tile moved alone costs its neighbours' cascade paths.
+set block [ord::get_db_block]
+set cascade_tiles {}
+foreach port [$block getBTerms] {
+  if {![string match casc_in* [$port getName]]} continue
+  foreach buffer_input [[$port getNet] getITerms] {
+    foreach output [[$buffer_input getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[regexp {^u_tile_(\d+)$} [[$load getInst] getName] -> index] && $index ni $cascade_tiles} {
+          lappend cascade_tiles $index
+        }
+      }
+    }
+  }
+}
+set delay_masters {}
+foreach size {x2 x3 x4 x4f x6f} {
+  foreach flavour {R L} {
+    lappend delay_masters BUF${size}_ASAP7_75t_$flavour
+  }
+}
+dict for {index gap} $gaps {
+  if {$gap > -10 || $index ni $cascade_tiles} continue
+  set gate [get_cells u_clock_control.u_clock_gate_$index.u_cell]
+  set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set location [[$block findInst [get_full_name $gate]] getLocation]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell [lindex $delay_masters 0] -net [get_full_name $net] \
+    -location [lmap coordinate $location {expr {double($coordinate) / $dbu}}] \
+    -buffer_name clock_tile_${index}_delay -net_name clock_tile_${index}_delayed]
+  set name [get_full_name $buffer]
+  estimate_parasitics -placement
+  set best_master ""
+  foreach master $delay_masters {
+    replace_cell $name $master
+    set after [dict get [column_tile_gaps $mean $scene] $index]
+    if {$best_master eq "" || abs($after) < abs($best)} {
+      set best $after
+      set best_master $master
+    }
+  }
+  replace_cell $name $best_master
+  set_dont_touch $name
+  puts [format "column_cts_post: u_tile_%d %+.1f ps, %s %s after the gate, now %+.1f ps" \
+    $index $gap $name $best_master $best]
+}
+estimate_parasitics -placement
 
 # Hold on the port paths, whose minimum delays are zero, is padded with the kit's delay cells,
 # which the platform's bar on fractional drives would else leave out

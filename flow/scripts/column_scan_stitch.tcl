@@ -1,7 +1,8 @@
 # Scan chains of the top, stitched by location after global placement. Each top flop joins the
-# tile nearest to it in y. Chain k runs from scan_in[k] through the flops of tile k/2 on one side
-# (west of the column's middle for even k, east for odd k), from north to south, and then into
-# that tile's own chain k mod 2, whose scan_out already drives scan_out[k].
+# tile nearest to it in y. Chain k enters tile k/2 at its own chain k mod 2, so that the tile's
+# scan_in pin stays on the column port as in the RTL, and runs from the tile's scan_out through the
+# top flops beside it (west of the column's middle for even k, east for odd k), from north to
+# south, to scan_out[k].
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,25 +54,45 @@ foreach inst [$block getInsts] {
 }
 
 for {set chain 0} {$chain < 16} {incr chain} {
-  set tile [dict get $tiles [expr {$chain / 2}]]
-  set tile_pin [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set head [$tile_pin getNet]
-  if {$head eq "NULL"} {
-    error "column_scan_stitch: [$tile getName] scan_in\[[expr {$chain % 2}]\] is open"
+  set index [expr {$chain / 2}]
+  set tile [dict get $tiles $index]
+  set tile_pin [$tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
+  set tail [$tile_pin getNet]
+  if {$tail eq "NULL"} {
+    error "column_scan_stitch: [$tile getName] scan_out\[[expr {$chain % 2}]\] is open"
   }
   set members {}
   if {[dict exists $chains $chain]} {
     set members [lsort -integer -decreasing -index 1 [dict get $chains $chain]]
   }
+  if {[llength $members] == 0} {
+    puts "column_scan_stitch: chain $chain, [$tile getName] alone"
+    continue
+  }
 
-  # The port's net (past its buffer) feeds the first flop, and the last flop feeds the tile
+  # The tile's scan_out feeds the first flop, and the last flop takes over the port's net loads
   $tile_pin disconnect
-  set previous $head
+  set previous [odb::dbNet_create $block "u_tile_${index}_scan_out_[expr {$chain % 2}]"]
+  $tile_pin connect $previous
   foreach member $members {
     set inst [lindex $member 2]
     [$inst findITerm SI] connect $previous
     set previous [column_driven_net $inst QN]
   }
-  $tile_pin connect $previous
-  puts "column_scan_stitch: chain $chain, [llength $members] top flops into [$tile getName]"
+
+  # Port buffers are dont_touch from their insertion on, so each is released for the move alone
+  foreach iterm [$tail getITerms] {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $previous
+    $load setDoNotTouch $kept
+  }
+  foreach bterm [$tail getBTerms] {
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  odb::dbNet_destroy $tail
+  puts "column_scan_stitch: chain $chain, [$tile getName] then [llength $members] top flops"
 }
