@@ -29,8 +29,10 @@ set_input_delay {*}$fab -min 0 $from_top
 set_output_delay {*}$fab -max 400 [get_ports {res_data[*]}]
 set_output_delay {*}$fab -min 0 [get_ports {res_data[*]}]
 
-# Cascade, from and to the neighbouring tiles across the channel
-set_input_delay {*}$fab -max 300 [get_ports {casc_in[*]}]
+# Cascade, from and to the neighbouring tiles across the channel. The column's own 300 ps
+# budget at casc_in also pays for its port buffer and the clock balance of tile 0, so the tile
+# keeps 50 ps of it and a hop between tiles still closes (241 + 791 ps inside the tiles).
+set_input_delay {*}$fab -max 350 [get_ports {casc_in[*]}]
 set_input_delay {*}$fab -min 0 [get_ports {casc_in[*]}]
 set_output_delay {*}$fab -max 900 [get_ports {casc_out[*]}]
 set_output_delay {*}$fab -min 0 [get_ports {casc_out[*]}]

@@ -31,6 +31,13 @@ input_ns = [0.0, 0.4]
 name = ["casc_out"]
 output_ns = [0.0, 0.9]
 
+# The column's own 300 ps cascade input budget also pays for its port buffer and its clock
+# balance at tile 0, so the tile keeps 50 ps of it
+[[timing.port]]
+name = ["casc_in"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
 [[timing.port]]
 name = ["scan_in", "scan_en"]
 modes = ["func"]
