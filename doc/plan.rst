@@ -113,14 +113,19 @@ tile port     input    output    reason
 op_*, cfg_*,  400 ps   \-        from the top's staging or configuration register
 coef_*, rst                      beside the west edge: clock to output and wire
 res_data      \-       400 ps    to the top's result staging beside the east edge
-casc_in       300 ps   \-        as the column's, so that a hop closes
+casc_in       350 ps   \-        the column's 300 ps, less its port buffer and
+                                 the clock balance of tile 0
 casc_out      \-       900 ps    as the column's
 ============  =======  ========  ================================================
 
 A cascade hop between tiles is a register in one tile, the channel, and the three-input add
 and register in the next: 1176 - 35 ps of uncertainty leaves 1141 ps, of which the lower tile
-keeps 241 ps (1141 - 900) for its clock to output and output wire, and the upper tile 841 ps
-(1141 - 300) for its input wire, the add and the setup.
+keeps 241 ps (1141 - 900) for its clock to output and output wire, and the upper tile 791 ps
+(1141 - 350) for its input wire, the add and the setup, which leaves 109 ps for the channel.
+At first the tile's casc_in budget was the column's 300 ps. The column then missed setup at
+tile 0 by 13 to 18 ps, because its own 300 ps also pays for the port buffer at ``casc_in`` and
+for the difference between tile 0's registers and the mean of the column's port registers
+(runs/column_cascade_skew.rst). The tile was closed again at 350 ps.
 
 Floorplan
 ---------
