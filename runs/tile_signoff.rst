@@ -1,5 +1,5 @@
-Tile sign-off at RTL freeze
-===========================
+Tile sign-off
+=============
 
 The whole sign-off of the tile ran on the layout built at RTL freeze (run freeze in the table,
 RTL of commit 934c8dc, flow settings of commit 6a67c10), with ``signoff run
@@ -30,3 +30,30 @@ cells (2,561 LVT), and the drop maps of both rails (``scripts/ir_maps.py``), whi
 the figures above. The tile's scan shift simulation passed through both chains of 2,031 flops.
 
 Not run on this layout: flat timing with the column, which needs the column's final layout.
+
+Second closure at a 350 ps cascade input budget
+-----------------------------------------------
+
+The column's whole runs missed setup at ``casc_in`` into tile 0 by 13 to 18 ps while the tile
+kept all of the column's 300 ps budget (runs/column_cascade_skew.rst). The tile's casc_in
+budget became 350 ps (commit 2b97b5d), and the tile was rebuilt on it from synthesis (run
+casc350, RTL unchanged, outline unchanged). Synthesis gave 24,203 cells. A first whole run
+failed only on ``sdc``, because the new budget entry applied to shift mode too, where the
+shift SDC keeps 300 ps of a 10 ns period; with the entry limited to func the second whole run
+gave SIGNOFF PASS and rewrote the tile's rows of runs/signoff.csv::
+
+    PASS  slack        setup/func/SS  0.022286 ns, casc_in[23] to u_block_lo.u_float.s6_term1[1]
+                       hold/func/SS   0.02184 ns, op_data[185] to u_block_hi.u_operand.s1_operand[89]
+    PASS  ir           drop/VDD 0.31381 % (at most 0.6), drop/VSS 0.27651 %
+    PASS  power        10.25 mW on the run test=virus
+    SIGNOFF PASS mac_tile: 26 passed
+
+=====================  ===================  ===================
+figure                 casc_in at 300 ps    casc_in at 350 ps
+=====================  ===================  ===================
+setup, func SS         +41.5 ps             +22.3 ps
+hold, worst corner     +9.5 ps (FF)         +5.2 ps (FF)
+drop VDD, VSS          0.300%, 0.243%       0.314%, 0.277%
+power                  10.19 mW             10.25 mW
+synthesized cells      24,337               24,203
+=====================  ===================  ===================
