@@ -30,14 +30,18 @@ scan clock mux and the tree up the west strip. The port budgets (operands 560 ps
 470 ps, AHB-Lite 500 ps, cascade 300 and 900 ps) count from the mean arrival of the clock at
 the column's port registers, not from the ``fab_clk`` pin. The fabric's flip-flops that launch
 into or capture from the column must be clocked with the same insertion delay, within 30 ps.
-The column's insertion delay at each corner is given in the table below from its timing view.
+The column's insertion delay at each corner is given in the table below.
 
-=========  =============================================
+=========  ==============================================
 corner     insertion delay from fab_clk to port registers
-=========  =============================================
-SS         measured at sign-off
-FF         measured at sign-off
-=========  =============================================
+=========  ==============================================
+SS         493 ps
+TT         372 ps
+FF         303 ps
+=========  ==============================================
+
+These are the mean arrivals at the port registers in the column's whole sign-off run (run r14
+of the run table).
 
 ``rst_n`` and ``ahb_hresetn`` are synchronous to ``fab_clk`` and must be held low for at least
 three cycles. ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low in functional

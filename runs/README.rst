@@ -91,6 +91,10 @@ The column "from" gives the files a run was built from:
 - w: v with each chain stitched through its tile first and a delay buffer on tile 0's clock
   (column_cascade_skew), rebuilt from global placement; sign-off in build/signoff/mac_column,
   and the runs with some checks only in build/mac_column/signoff_r13_slack and _logic.
+- x: w on the tile views of commit 2b97b5d, which close casc_in at 350 ps, rebuilt from the clock
+  tree on w's placement with no delay on tile 0's clock and the ECO's 10 ps setup margin
+  (column_cascade_skew). Sign-off in build/signoff/mac_column, the runs with slack and electrical
+  only in build/mac_column/signoff_r14_slack and _r14c_slack.
 
 ===============  ====  ============  ========  ======  ========  ==========  ===  =====  ==================================================
 run              from  stage         WNS       TNS     hold      overflow    DRC  area   note
@@ -179,6 +183,30 @@ signoff-r13      w     signoff       -13.0     -0.018  +0.7                  0  
                                                                                          0.81%, VSS 0.90% at 91.09 mW (column_signoff).
 flat-r13         w     flat timing   -10.4     -0.067  -12.5                             casc_in into tile 0 misses setup and FF hold flat.
                                                                                          Clock spread 46.9 ps at SS (column_cascade_skew).
+cts-r14          x     4_1           -13.7             +14.2                             No tile delayed: tile 0 16.6 ps early, the limit
+                                                                                         now 60 ps. casc_in[23] -7.4 ps, casc_in hold +24.4
+                                                                                         ps. casc_out[20] -13.7 ps, tile 7 only 2.9 ps
+                                                                                         early. 3,757 hold buffers.
+grt-r14          x     5_1           -18.4     -0.393  +13.5     2,134 adj        2,944  5,083 hold buffers (the limit).
+final-r14        x     6_final       -6.0      -0.034  +14.1                 0    2,944  30,492 cells, 90.0%. 13 misses, casc_out[20] worst.
+eco-r14a         x     ECO                                                   15          27 casc_out port buffers resized to BUFx6f LVT but
+                                                                                         held in place: 15 M1 shorts and spacing markers in
+                                                                                         the north margin, and extraction refused the
+                                                                                         layout. Resized cells are now legalised.
+eco-r14b         x     ECO           -0.3      -0.000  +14.1                 0           Sign-off slack and electrical only: casc_in[23]
+                                                                                         -0.8 ps, 1 endpoint, where the flow read +5.3 ps.
+eco-r14          x     ECO           +4.5      0       +14.1                 0    2,946  Paths below 10 ps of setup taken as failing: 64
+                                                                                         cells resized (57 casc_out and 2 input port
+                                                                                         buffers, 5 hold buffers beside ports), 124 nets
+                                                                                         rerouted (column_cascade_skew).
+signoff-r14      x     signoff       +7.7      0       +10.2                 0    2,730  Whole run, PASS: 29 passed, casc_in[24] worst at
+                                                                                         +7.7 ps. drc passed, ir VDD 0.49%, VSS 0.67% at
+                                                                                         91.50 mW (column_signoff).
+flat-r14         x     flat timing   +3.7      0       +3.5                              Passes in func and shift: casc_in[24] worst for
+                                                                                         setup, ahb_hsel into u_config.data_valid for FF
+                                                                                         hold, casc_in +9.1 ps. Clock spread 36.9 ps at SS,
+                                                                                         tile 0 inside the top's spread
+                                                                                         (column_cascade_skew).
 ===============  ====  ============  ========  ======  ========  ==========  ===  =====  ==================================================
 
 

@@ -90,5 +90,65 @@ The delay buffer gives 22.4 ps at SS but 13.2 ps at FF, where hold is judged, so
 spent bought 1.7 ps of setup. With 0.7 ps of hold left at casc_in, anything that trades hold for
 setup gives back about 2 ps at most: a later clock at 1.7 ps a ps, or a faster port buffer at
 about 2.5 ps a ps (the BUFx4f_R takes 30.0 ps at SS and 12.1 ps at FF). The miss can't be closed
-at the column by the tree. It needs more room in the cascade input budget or less setup time at
-the tile's casc_in, and it stays in signoff/pending.
+at the column by the tree. It needed more room in the cascade input budget or less setup time at
+the tile's casc_in, and it stayed in signoff/pending until the tile took less of the budget.
+
+Budget moved to the tile
+------------------------
+
+The tile now closes casc_in at 350 ps (commit 2b97b5d), so the column keeps 50 ps of the
+cascade input budget for its port buffer and tile 0's clock balance. The hook delays a cascade
+input tile only when it lies more than 60 ps early, the 10 ps it allowed before plus those 50 ps.
+The column was rebuilt from the clock tree on the placement of the r13 runs, and the new tree
+left tile 0 well inside that, so it got no delay buffer (cts-r14)::
+
+    column_cts_post: 3120 registers at 500.2 ps (498.2 to 502.6), scene slow
+    column_cts_post: u_tile_0 registers -16.6 ps from the mean
+
+At the clock tree stage casc_in[23] read -7.4 ps in the flow and casc_in hold +24.4 ps. The
+tile's setup time at casc_in[23] fell from 616.3 to 581.8 ps at SS, so the tile gave back 34.5
+ps of the 50 there.
+
+The first ECO database (eco-r14b) still missed by 0.8 ps in sign-off, on casc_in[23] alone,
+where the flow's extraction gave it +5.3 ps. The ECO stage now treats every path with less than
+10 ps of setup in the flow as failing, and it moved the port buffer of casc_in[23] from BUFx4f
+RVT to BUFx6f LVT. On the final database (eco-r14) the worst setup path of the whole sign-off
+run is another bit into tile 0::
+
+    0.3000    0.8269 v input external delay
+    0.0300    0.8592 v input64/Y (BUFx4f_ASAP7_75t_R)
+    0.0265    1.4497 ^ u_clock_control.u_clock_gate_0.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+    0.0025    1.4761 ^ u_tile_0/clk (mac_tile)
+   -0.5737    0.8674   library setup time
+              0.0077   slack (MET)
+
+The later tree costs casc_out instead. Tile 7 now lies 2.9 ps early where it lay 21.8 ps early,
+so casc_out[20] read -13.7 ps at the clock tree stage. The ECO resized 57 casc_out port buffers to
+BUFx6f LVT, and sign-off found no cascade output among its worst setup paths.
+
+Flat timing, with the tile's own clock tree, now passes at casc_in too. Tile 0's registers lie
+inside the spread of the top's instead of 20 ps behind it, and the clock spread of the column
+fell from 46.9 to 36.9 ps at SS (build/own_checks/column_r14)::
+
+    top          3120 registers     509.5 to    539.0
+    u_tile_0     4062 registers     527.6 to    536.3
+    func   SS          35616    509.5 ps    546.4 ps    36.9 ps    29.1 ps   310 at 528.6 to 542.0 ps
+
+=========================================  ======================  ============================
+figure                                     eco-r13                 eco-r14
+=========================================  ======================  ============================
+tile 0 clock delay                         BUFx6f_ASAP7_75t_R      none
+tile 0 registers from the mean, hook, SS   +0.6 ps                 -16.6 ps
+casc_in[23] at 4_1, flow                   -21.0 ps                -7.4 ps
+casc_in hold at 4_1, flow                  +6.4 ps                 +24.4 ps
+setup at casc_in, func SS                  -13.0 ps, 3 misses      +7.7 ps (casc_in[24])
+hold at casc_in, func FF                   +0.7 ps                 above 14.7 ps
+flat setup, func SS                        -10.4 ps, 10 misses     +3.7 ps (casc_in[24])
+flat hold at casc_in, func FF              -12.5 ps, 29 misses     +9.1 ps
+flat clock spread, SS                      46.9 ps                 36.9 ps
+=========================================  ======================  ============================
+
+The setup and hold rows without "flow" or "flat" are from the whole sign-off runs. At FF the
+five worst hold paths of eco-r14 (10.2 to 14.7 ps) are all inside the top, so casc_in has more
+than 14.7 ps. The flat worst hold at FF is now ahb_hsel into u_config.data_valid (+3.5 ps, +13.3
+ps by the views), on the write path whose hold buffer the ECO resized.

@@ -88,8 +88,13 @@ foreach size {x2 x3 x4 x4f x6f} {
     lappend delay_masters BUF${size}_ASAP7_75t_$flavour
   }
 }
+# The tile closes casc_in at 350 ps against the port's 300 ps, so the column keeps 50 ps there for
+# its port buffer and the tile's clock balance. A tile now needs the delay only when it lies more
+# than 60 ps early, 50 ps beyond the 10 ps that was allowed with no room at all. The delay cost
+# casc_in hold at the fast corner, flat most of all.
+set early_limit -60
 dict for {index gap} $gaps {
-  if {$gap > -10 || $index ni $cascade_tiles} continue
+  if {$gap > $early_limit || $index ni $cascade_tiles} continue
   set gate [get_cells u_clock_control.u_clock_gate_$index.u_cell]
   set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
   set location [[$block findInst [get_full_name $gate]] getLocation]

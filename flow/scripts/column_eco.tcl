@@ -15,13 +15,18 @@ set block [ord::get_db_block]
 # within a few ps of sign-off, so the margin is the sign-off hold uncertainty again.
 set hold_keep 8
 
+# Setup that the flow's extraction must show before a path is left alone. Sign-off read casc_in[23]
+# 8.8 ps worse than the flow did on eco-r13, and a first ECO that stopped at zero left it 0.8 ps
+# short in sign-off.
+set setup_keep 10
+
 proc column_setup_misses {} {
-  find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1
+  find_timing_paths -path_delay max -slack_max $::setup_keep -group_path_count 1000 -endpoint_path_count 1
 }
 
 proc column_report {label} {
   set misses [column_setup_misses]
-  puts [format "column_eco: %s setup %.2f ps, tns %.2f ps, %d endpoints below zero, hold %.2f ps" \
+  puts [format "column_eco: %s setup %.2f ps, tns %.2f ps, %d endpoints within the margin, hold %.2f ps" \
     $label [sta::worst_slack -max] [sta::total_negative_slack -max] [llength $misses] \
     [sta::worst_slack -min]]
   foreach path $misses {
@@ -134,9 +139,12 @@ foreach name [lsort -unique $sized] {
 # use, since the global routing estimate reads the column twice as many misses as extraction.
 repair_timing -setup -few_cells -skip_pin_swap -hold_margin $hold_keep
 
-# New and resized cells are legalised, the rest stays where it was
+# New and resized cells are legalised, the rest stays where it was. A wider port buffer in the
+# north margin overlaps its neighbour unless it too is left free to move.
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
