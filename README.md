@@ -15,31 +15,31 @@ metal 2 to 6.
 
 ## Status
 
-The RTL is frozen (commit 934c8dc). The tile `mac_tile` is signed off: the whole sign-off run
-on its RTL-freeze layout gave SIGNOFF PASS (commit cc13c5b, run freeze, runs/tile_signoff.rst).
-The column `mac_column` is not signed off. Its last whole run (commit a06b29f, run so-full-12,
-runs/column_signoff.rst) passed 25 checks, among them bench, gatesim, coverage, mutants,
-levels, routing, lvs, drc, power, ir, clocks and goals, and failed on setup at three `casc_in`
-bits into tile 0 (-18.4 ps), on the 16 tile scan inputs that the scan stitching rewired
-(equiv and rtl), on two lists of unused AHB-Lite bits that were allowed only after the run
-(structure), and on its missing record row. These stand in signoff/pending.
+Signed off at both levels. The RTL is frozen (commit 934c8dc). The tile `mac_tile` gave
+SIGNOFF PASS in a whole sign-off run on its layout at the 350 ps cascade input budget (commit
+2b97b5d, run casc350, runs/tile_signoff.rst). The column `mac_column` gave SIGNOFF PASS in a
+whole run on the tile's views and GDS (commit 0619417, run r14, runs/column_signoff.rst), with
+all 29 checks that apply passed and the tile's own run read by its `levels` check. The
+project's own checks pass on that run: flat timing of the column in both modes, column skew,
+the scan shift simulation through all 16 chains, the four-state reset simulation, the SLVT
+share and the floorplan checks. Nothing stands in signoff/pending.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| fabric clock | 850 MHz (1.176 ns), 35 ps setup and 8 ps hold uncertainty, 5% OCV | tile: setup +41.5 ps at SS, hold +9.5 ps at FF; column: setup -18.4 ps at SS (3 of 8,848 endpoints, `casc_in` into tile 0), hold +3.9 ps | tile: cc13c5b, run freeze; column: a06b29f, run so-full-12 |
-| scan shift clock | 100 MHz | tile and column: shift mode closed, setup +5.8 ns, hold +8.9 ps or more | same runs |
-| port budgets | operands 560 ps in, results 470 ps out, AHB-Lite 500 ps each way, cascade 300 and 900 ps | held by the sign-off `sdc` check; only the `casc_in` paths above miss | column: a06b29f, so-full-12 |
-| column skew, cascade port registers included | at most 100 ps | 46.3 ps at SS, 23.4 ps at FF (flat, own script) | a06b29f, run final-r12 |
+| fabric clock | 850 MHz (1.176 ns), 35 ps setup and 8 ps hold uncertainty, 5% OCV | tile: setup +22.3 ps at SS, hold +5.2 ps at FF; column: setup +7.7 ps at SS, hold +10.2 ps at FF; flat column: setup +3.7 ps, hold +3.5 ps | tile: 2b97b5d, run casc350; column: 0619417, run r14 |
+| scan shift clock | 100 MHz | shift mode closed at both levels | same runs |
+| port budgets | operands 560 ps in, results 470 ps out, AHB-Lite 500 ps each way, cascade 300 and 900 ps | held by the sign-off `sdc` and `slack` checks; worst `casc_in` +7.7 ps, `casc_out` +55.6 ps | 0619417, run r14 |
+| column skew, cascade port registers included | at most 100 ps | 36.9 ps at SS, 31.7 ps at FF (flat, own script) | 0619417, run r14 |
 | tile starting utilization | 54% | 53.8% (core 117.072 x 57.510 um) | 6a67c10, run freeze |
-| channels between tiles | at most 10 um | 1.578 um | a06b29f |
-| SLVT share | at most 32% of cells at each level | tile 0.0%, column 0.0% | cc13c5b and a06b29f |
-| static drop within the tile | at most 1.5% at 1.25 times the virus power (0.6% share at its own power) | VDD 0.300%, VSS 0.243% of 0.63 V at 10.19 mW (0.37% at 1.25 times) | cc13c5b, run freeze |
-| static drop from the bumps | at most 3% at 1.25 times the virus power (1.8% share for the column grid) | column grid VDD 0.75%, VSS 1.14% at 90.8 mW; with the tile's own drop added, VSS 1.39%, or 1.73% at 1.25 times | a06b29f, so-full-12 |
-| throughput | 64 products of 9x9 and 16 fp32 multiply-adds a cycle | 64 and 16 (virus and fp32 runs) | column bench, so-full-12 |
+| channels between tiles | at most 10 um | 1.578 um | 0619417 |
+| SLVT share | at most 32% of cells at each level | tile 0.0%, column 0.0% | own script on the sign-off netlists |
+| static drop within the tile | at most 1.5% at 1.25 times the virus power (0.6% share at its own power) | VDD 0.314%, VSS 0.277% of 0.63 V at 10.25 mW (0.39% at 1.25 times) | 2b97b5d, run casc350 |
+| static drop from the bumps | at most 3% at 1.25 times the virus power (1.8% share for the column grid) | column grid VDD 0.49%, VSS 0.67% at 91.5 mW; with the tile's own drop added, VDD 0.81% and VSS 0.95%, or 1.01% and 1.19% at 1.25 times | 0619417, run r14 |
+| throughput | 64 products of 9x9 and 16 fp32 multiply-adds a cycle | 64 and 16 (virus and fp32 runs) | column bench, run r14 |
 | latency, block 0 | integer at most 9, floating point at most 13; +1 and at most +3 a block | 8 and 10; +1 and +3 | column bench, run latency |
-| size | about 202,000 instances; tile about 24,000 cells, top about 10,000 | 202,598 at all levels; tile 24,337 synthesized; top 7,948 | so-full-12 and freeze |
-| coverage | 90% of lines and branches | 100% of both, at each level | so-full-12 and freeze |
-| mutants | 26 of 30, and 14 of 20 in control logic | tile 30 and 19; column 27 and 18 | ff23a26, CI runs |
+| size | about 202,000 instances; tile about 24,000 cells, top about 10,000 | 201,526 at all levels; tile 24,203 synthesized; top 7,948 | runs r14 and casc350 |
+| coverage | 90% of lines and branches | 100% of both, at each level | runs r14 and casc350 |
+| mutants | 26 of 30, and 14 of 20 in control logic | tile 30 and 19; column 28 and 18 | runs casc350 and r14 |
 
 ## Known weaknesses
 
