@@ -11,7 +11,7 @@ gates.
 <img src="doc/figures/mac_column.png" width="160" alt="The routed column, eight tiles from south to north"> <img src="doc/figures/mac_tile.png" width="400" alt="The routed tile">
 
 The routed column (134.46 x 500 um, left) and the routed tile (119.232 x 59.670 um, right),
-metal 2 to 6.
+metal 2 to 7 for the column and 2 to 6 for the tile.
 
 ## Status
 
