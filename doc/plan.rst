@@ -153,10 +153,14 @@ Column
 
 Eight tiles stack to 8 x 59.67 = 477.4 um. The column's height is a whole number of 100 um so
 that a column stacked on it sees the same bump pattern, so it is 500 um. The remaining 22.6 um
-holds the south band (AHB-Lite slave, clock root, scan pins) and the seven channels between
-tiles, which carry only the cascade and the top's straps. The width is the tile's, a west
-strip for the operand staging, the configuration registers and the clock gates, and an east
-strip for the result staging.
+holds a south band of 6.75 um (AHB-Lite slave, clock root, scan pins), a north margin of
+4.87 um for the ``casc_out`` buffers, and seven equal channels of 1.578 um between tiles, which
+carry only the cascade and the top's straps. The width is the tile's 119.232 um, a west strip
+of 10.46 um for the operand staging, the configuration registers and the clock gates, and an
+east strip of 4.77 um for the result staging, 134.46 um in all. The east strip is sized from
+its cells at 45%. The west strip's cells would fit in 5.6 um, but at that width global routing
+asked for 155% of its vertical tracks, because every operand and configuration wire of the
+column runs north through it.
 
 Power grid and IR drop
 ----------------------
