@@ -97,6 +97,11 @@ own-checks:
 	python3 scripts/flat_timing.py --task skew $(FLAT_INPUTS) --sdc func=constraints/mac_column_func.sdc \
 	  --out build/own_checks/skew
 	python3 scripts/slvt_share.py tile=$(TILE_OUT)/layout/final.v column=$(COLUMN_OUT)/layout/final.v
+	python3 scripts/scan_shift_sim.py $(COLUMN_OUT)/layout/final.v $(TILE_OUT)/layout/final.v --chains 16 \
+	  --work build/own_checks/scan
+	python3 scripts/xprop_check.py --netlist $(COLUMN_OUT)/layout/final.v $(TILE_OUT)/layout/final.v \
+	  --work build/own_checks/xprop_netlist
+	python3 scripts/check_column_floorplan.py $(COLUMN_FINAL_DEF) $(TILE_VIEWS)/mac_tile.lef
 	python3 scripts/ir_maps.py $(COLUMN_OUT)/ir --out build/own_checks/ir_column
 	python3 scripts/ir_maps.py $(TILE_OUT)/ir --out build/own_checks/ir_tile
 
