@@ -19,6 +19,8 @@ The column "from" gives the files a run was built from:
   build/signoff/mac_tile.
 - d: c with one setting or hook put back as it was before its fix, each in build/mac_tile_NAME,
   to show the failure that the fix removed.
+- e: commit 2b97b5d, the tile's cascade input budget at 350 ps, rebuilt from synthesis in
+  build/mac_tile and signed off in build/signoff/mac_tile (runs/tile_signoff.rst).
 
 ==========  ====  =========  =====  ===  =====  ========  ===  =====  ============================================================
 run         from  stage      WNS    TNS  hold   overflow  DRC  area   note
@@ -66,6 +68,10 @@ pinsuncut   d     5_2_route                               16          Supply pin
                                                                       'Port Not Drawn' markers.
 scanshared  d     6_final    +35.7  0    +9.2   0         0           scan_out ports left on one net: floorplan check failed
                                                                       chain/0 and chain/1.
+casc350     e     6_final    +16.7  0    +2.3   0         0           casc_in at 350 ps; 24,203 cells after synthesis.
+casc350     e     signoff    +22.3  0    +5.2             0    3,820  First whole run failed on sdc (the new budget entry held
+                                                                      shift mode too); with it limited to func, SIGNOFF PASS,
+                                                                      ir VDD 0.314%, VSS 0.277%, 10.25 mW.
 ==========  ====  =========  =====  ===  =====  ========  ===  =====  ============================================================
 
 Column
