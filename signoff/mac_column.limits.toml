@@ -82,6 +82,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Outline at RTL freeze: eight tiles of 119.232 x 59.670 um with their strips, 134.46 x 500 um
+# (67,230 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 67231
+
 # Sustained throughput: the power-virus run and the fp32 run of the testbench
 [[goal]]
 figure = "bench_products_9x9_per_cycle"

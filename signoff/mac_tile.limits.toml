@@ -32,3 +32,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze by the 54% starting utilization: 119.232 x 59.670 um
+# (7,114.6 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 7115
