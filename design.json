@@ -1,6 +1,7 @@
 {
   "top": "mac_column",
   "files": [
+    "rtl/mac_pkg.sv",
     "rtl/mac_compressor_3to2.sv",
     "rtl/mac_compressor_4to2.sv",
     "rtl/mac_submultiplier.sv",

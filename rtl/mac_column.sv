@@ -31,7 +31,7 @@ module mac_column (
   output logic [15:0]   scan_out
 );
 
-  localparam int COEF_DEPTH = 8;
+  import mac_pkg::COEF_DEPTH;
 
   logic          clk;
   logic [7:0]    clk_tile;

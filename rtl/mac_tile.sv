@@ -18,7 +18,7 @@ module mac_tile (
   output logic [1:0]   scan_out
 );
 
-  localparam int COEF_DEPTH = 8;
+  import mac_pkg::COEF_DEPTH;
 
   logic        rst_q;
   logic        cfg_rst_q;

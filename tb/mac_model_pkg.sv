@@ -1,7 +1,7 @@
 // Reference model of the multiply-accumulate column, used as scoreboard by both testbenches
 package mac_model_pkg;
 
-  localparam int COEF_DEPTH = 8;
+  localparam int COEF_DEPTH = mac_pkg::COEF_DEPTH;
   localparam int BLOCKS = 16;
 
   // block-time offsets: edges after the block's operand register samples an operand
