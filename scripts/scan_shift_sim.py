@@ -6,15 +6,17 @@ import glob
 import os
 import random
 import re
-import shutil
 import subprocess
 import sys
+import time
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.path.insert(0, HERE)
 import netlist_reader  # noqa: E402
 
 FLAVOURS = ("R", "L", "SL", "SRAM")
-EXTRA_CYCLES = 40
+EXTRA_BITS = 64
 
 
 def fail(message):
@@ -152,6 +154,59 @@ def testbench(top, patterns, cycles, arguments):
     return "\n".join(lines) + "\n"
 
 
+def compare(outputs, stream, chain, length, inversions):
+    """Wrong bits of one chain: x until the first stream bit arrives, then the stream delayed by the chain."""
+    wrong = []
+    for cycle, line in enumerate(outputs):
+        seen = line[chain]
+        if cycle < length - 1:
+            expected = "x"
+        else:
+            expected = str(stream[cycle - length + 1] ^ (inversions & 1))
+        if seen != expected:
+            wrong.append((cycle, expected, seen))
+    return wrong
+
+
+def simulated_length(outputs, stream, chain, inversions):
+    """Length at which the simulated chain shifts the stream without error, or None."""
+    known = [cycle for cycle, line in enumerate(outputs) if line[chain] in "01"]
+    if not known or known[0] + 1 >= len(outputs):
+        return None
+    length = known[0] + 1
+    if compare(outputs, stream, chain, length, inversions):
+        return None
+    return length
+
+
+def run_simulation(arguments, bench, models, cycles):
+    listing = os.path.join(arguments.work, "scan_shift.f")
+    with open(listing, "w") as stream:
+        stream.write("\n".join(os.path.abspath(path) for path in [models] + arguments.netlists + [bench]) + "\n")
+    log = os.path.join(arguments.work, "scan_shift.log")
+    if not os.path.isfile(arguments.runner):
+        fail(f"missing simulation runner {arguments.runner}")
+    try:
+        completed = subprocess.run([arguments.runner, listing, log], cwd=ROOT, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation timed out after {arguments.timeout} s")
+    except OSError as error:
+        fail(f"cannot start {arguments.runner}: {error}")
+    try:
+        with open(log, errors="replace") as stream:
+            text = stream.read()
+    except OSError:
+        fail(f"no simulation log at {log}")
+    outputs = {}
+    for line in text.splitlines():
+        match = re.match(r"SHIFT (\d+) ([01xzXZ]+)$", line)
+        if match:
+            outputs[int(match.group(1))] = match.group(2).lower()[::-1]
+    if completed.returncode != 0 or "SHIFT_DONE" not in text or sorted(outputs) != list(range(cycles)):
+        fail(f"simulation ended early (exit {completed.returncode}), {len(outputs)} of {cycles} cycles (see {log})")
+    return [outputs[cycle] for cycle in range(cycles)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+", help="final netlists, the top and its tiles")
@@ -164,8 +219,9 @@ def main():
     parser.add_argument("--enable-port", default="scan_en")
     parser.add_argument("--period", type=float, default=10.0, help="ns")
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell"))
-    parser.add_argument("--simulator", default="iverilog")
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--runner", default=os.path.join(ROOT, "tools", "run_scan_shift.sh"),
+                        help="runs the bench: RUNNER FILELIST LOG")
+    parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -173,9 +229,8 @@ def main():
     for path in arguments.netlists:
         if not os.path.isfile(path):
             fail(f"missing netlist {path}")
-    if shutil.which(arguments.simulator) is None or shutil.which("vvp") is None:
-        fail(f"{arguments.simulator} or vvp not found")
     os.makedirs(arguments.work, exist_ok=True)
+    started = time.monotonic()
 
     # Chains from the netlist
     try:
@@ -205,60 +260,58 @@ def main():
         for problem in problems:
             print(f"scan_shift_sim: {problem}")
         fail(f"{len(problems)} of {arguments.chains} chains cannot be traced")
+    empty = [chain for chain, (flops, _) in enumerate(chains) if not flops]
+    if empty:
+        fail(f"chains {', '.join(map(str, empty))} hold no flop")
     if traced != scan_flops:
         print(f"scan_shift_sim: note: {scan_flops - traced} of {scan_flops} scan flops are on no chain")
+    traced_at = time.monotonic()
 
-    # Shift a random pattern through every chain at once
+    # One random stream a chain, long enough that every pattern bit leaves every chain
+    longest = max(len(flops) for flops, _ in chains)
+    pattern_bits = longest + EXTRA_BITS
+    cycles = pattern_bits + longest - 1
     generator = random.Random(arguments.seed)
-    cycles = max(len(flops) for flops, _ in chains) + EXTRA_CYCLES
-    patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(arguments.chains)]
+    streams = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(arguments.chains)]
     bench = os.path.join(arguments.work, "scan_shift_tb.v")
     with open(bench, "w") as stream:
-        stream.write(testbench(top, patterns, cycles, arguments))
+        stream.write(testbench(top, streams, cycles, arguments))
     models = cell_models(arguments.models, arguments.work)
-    binary = os.path.join(arguments.work, "scan_shift.vvp")
-    log = os.path.join(arguments.work, "scan_shift.log")
-    try:
-        with open(log, "w") as stream:
-            compiled = subprocess.run([arguments.simulator, "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, models]
-                                      + arguments.netlists, stdout=stream, stderr=subprocess.STDOUT,
-                                      timeout=arguments.timeout)
-            if compiled.returncode != 0:
-                fail(f"compile failed (see {log})")
-            ran = subprocess.run(["vvp", "-n", binary], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                 text=True, timeout=arguments.timeout)
-            stream.write(ran.stdout)
-    except subprocess.TimeoutExpired:
-        fail(f"simulation timed out after {arguments.timeout} s")
-    outputs = {}
-    for line in ran.stdout.splitlines():
-        match = re.match(r"SHIFT (\d+) ([01xz]+)$", line)
-        if match:
-            outputs[int(match.group(1))] = match.group(2)[::-1]
-    if "SHIFT_DONE" not in ran.stdout or len(outputs) != cycles:
-        fail(f"simulation ended early, {len(outputs)} of {cycles} cycles (see {log})")
+    outputs = run_simulation(arguments, bench, models, cycles)
+    simulated_at = time.monotonic()
 
-    # After the edge of cycle t, the output shows the bit applied in cycle t - length + 1
-    mismatches = 0
-    print("chain  flops  inversions  checked  mismatches")
+    # Every cycle of every chain: x while the flops still hold their start state, then the
+    # stream bit applied length - 1 cycles before
+    print(f"pattern {pattern_bits} bits, {cycles} shift cycles, longest chain {longest} flops")
+    print("chain  flops  inversions  leading_x  pattern_bits  compared  wrong")
+    failed = []
+    findings = []
+    total_wrong = 0
+    total_compared = 0
     for chain, (flops, inversions) in enumerate(chains):
         length = len(flops)
-        wrong = []
-        for cycle in range(length - 1, cycles):
-            expected = patterns[chain][cycle - length + 1] ^ (inversions & 1)
-            seen = outputs[cycle][chain]
-            if seen != str(expected):
-                wrong.append((cycle, expected, seen))
-        if length == 0:
-            wrong.append((0, "a flop", "none"))
-        print(f"{chain:5d}  {length:5d}  {inversions:10d}  {cycles - length + 1:7d}  {len(wrong):10d}")
-        for cycle, expected, seen in wrong[:3]:
-            print(f"       cycle {cycle}: expected {expected}, simulated {seen}")
-        mismatches += len(wrong)
-    if mismatches:
-        print(f"scan_shift_sim: FAIL: {mismatches} mismatches")
+        wrong = compare(outputs, streams[chain], chain, length, inversions)
+        data_bits = cycles - length + 1
+        print(f"{chain:5d}  {length:5d}  {inversions:10d}  {length - 1:9d}  {data_bits:12d}  {cycles:8d}  {len(wrong):5d}")
+        total_compared += cycles
+        if not wrong:
+            continue
+        failed.append(chain)
+        total_wrong += len(wrong)
+        apparent = simulated_length(outputs, streams[chain], chain, inversions)
+        if apparent is not None:
+            findings.append(f"chain {chain} shifts through {apparent} flops in simulation, {length} traced")
+        else:
+            cycle, expected, seen = wrong[0]
+            findings.append(f"chain {chain} has {len(wrong)} of {cycles} bits wrong, "
+                            f"first at cycle {cycle} (expected {expected}, simulated {seen})")
+    for finding in findings:
+        print(f"scan_shift_sim: {finding}")
+    print(f"scan_shift_sim: trace {traced_at - started:.1f} s, simulation {simulated_at - traced_at:.1f} s")
+    if failed:
+        print(f"scan_shift_sim: FAIL: {total_wrong} wrong bits on chains {' '.join(map(str, failed))}")
         sys.exit(1)
-    print(f"scan_shift_sim: PASS, {arguments.chains} chains, {traced} flops")
+    print(f"scan_shift_sim: PASS, {arguments.chains} chains, {traced} flops, {total_compared} bits compared")
 
 
 if __name__ == "__main__":
