@@ -53,6 +53,7 @@
       "+test=float",
       "+test=modes",
       "+test=resets",
+      "+test=reset_traffic",
       "+test=latency"
     ]
   },

@@ -38,6 +38,8 @@ module mac_tile_tb;
   // tile latency: the column's less the top's operand and result staging
   localparam int LATENCY_INT = 6;
   localparam int LATENCY_FP = 8;
+  localparam int ACC_WRITE_INT = 5;
+  localparam int ACC_WRITE_FP = 7;
 
   real period_ns;
   string test;
@@ -392,6 +394,109 @@ module mac_tile_tb;
     end
   end
 
+  // Reset in traffic: the upper block and the chain output from the reset's end
+
+  bit reset_watch;
+  bit reset_fp;
+  bit rst_before;
+  int low_edges;
+  int since_high;
+  int reset_cycles_checked;
+  int first_writes_checked;
+  int first_writes_nonzero;
+  logic [95:0] first_op;
+  logic [7:0] first_ctrl;
+  logic [9:0] first_cfg;
+
+  // The first operand that the upper block takes after a reset starts a sum of its own, and
+  // the lower block's accumulator still holds its reset value when the chain is read.
+  function automatic logic [63:0] first_accumulation();
+    slot_t s;
+    logic [95:0] operand;
+    logic [26:0] c;
+    int mode;
+    mode = int'(first_cfg[3:1]);
+    if (!first_cfg[0])
+      return 64'h0;
+    if (mode < 3) begin
+      s = '0;
+      s.cfg = first_cfg;
+      s.ctrl = first_ctrl;
+      s.operand = first_op;
+      model.hi.products_of(s);
+      return s.product_sum;
+    end
+    operand = first_op;
+    if (first_ctrl[4]) begin
+      c = model.hi.coefficient(first_ctrl[3:0]);
+      if (mode == 3)
+        operand[31:0] = {c, 5'b0};
+      else begin
+        operand[15:0] = c[15:0];
+        operand[47:32] = c[15:0];
+      end
+    end
+    return {32'h0, fp_result(mode - 3, operand, first_cfg[7] ? 32'h0 : operand[95:64])};
+  endfunction
+
+  always @(posedge clk) begin
+    int write_at;
+    int result_at;
+    logic [73:0] hi_res;
+    logic [63:0] expected;
+    if (!rst_n) begin
+      low_edges++;
+      since_high = -1;
+    end else if (!rst_before) begin
+      low_edges = 0;
+      since_high = 0;
+    end else if (since_high >= 0) begin
+      since_high++;
+    end
+    rst_before = rst_n;
+    if (since_high == 1) begin
+      first_op = op_data[191:96];
+      first_ctrl = op_ctrl[15:8];
+      first_cfg = cfg_block[19:10];
+    end
+    #(period_ns * 0.75);
+    if (reset_watch) begin
+      write_at = 1 + (reset_fp ? ACC_WRITE_FP : ACC_WRITE_INT);
+      result_at = 1 + (reset_fp ? LATENCY_FP : LATENCY_INT);
+      hi_res = res_data[147:74];
+
+      // cleared from the second edge that samples the reset low until the first write
+      if (low_edges >= 2 || (since_high >= 0 && since_high < write_at))
+        if (casc_out !== 64'h0)
+          fail($sformatf("casc_out %h during or right after the reset, expected 0", casc_out));
+      if (low_edges >= 2 || (since_high >= 0 && since_high < result_at))
+        if (hi_res !== 74'h0)
+          fail($sformatf("upper block result %h during or right after the reset, expected 0", hi_res));
+
+      if (since_high >= 0) begin
+        if (!model.defined)
+          fail("reference model not defined after the reset");
+        if (hi_res !== model.hi.res)
+          fail($sformatf("upper block result %0d edges after the reset: expected %h got %h", since_high,
+                         model.hi.res, hi_res));
+        if (casc_out !== model.casc_out())
+          fail($sformatf("casc_out %0d edges after the reset: expected %h got %h", since_high,
+                         model.casc_out(), casc_out));
+        if (since_high <= result_at)
+          reset_cycles_checked++;
+      end
+
+      if (since_high == write_at) begin
+        expected = first_accumulation();
+        if (casc_out !== expected)
+          fail($sformatf("first accumulation after the reset: expected %h got %h", expected, casc_out));
+        first_writes_checked++;
+        if (expected != 0)
+          first_writes_nonzero++;
+      end
+    end
+  end
+
   initial begin
     #1;
     #(period_ns * 20000.0);
@@ -679,6 +784,45 @@ module mac_tile_tb;
     tick(30);
   endtask
 
+  // rst_n in mid-traffic with the chain running from casc_in through both blocks, classes
+  // taking turns, pulses of 3 to 6 edges landing at random points of the traffic
+  task automatic test_reset_traffic();
+    int rounds;
+    int mode_lo;
+    int mode_hi;
+    rounds = 24;
+    load_coefficients();
+    coef_use_pct = 30;
+    special_pct = 4;
+    start_traffic();
+    reset_watch = 1;
+    for (int round = 0; round < rounds; round++) begin
+      reset_fp = round % 2;
+      mode_lo = reset_fp ? 3 + (round / 2) % 3 : (round / 2) % 3;
+      mode_hi = reset_fp ? $urandom_range(3, 5) : $urandom_range(0, 2);
+      // en, casc_en and acc_en on in both blocks
+      set_cfg(0, random_cfg(mode_lo) | 10'h181);
+      set_cfg(1, random_cfg(mode_hi) | 10'h181);
+      casc_in_kind = reset_fp ? 2 : 1;
+      tick($urandom_range(16, 30));
+      rst_n = 0;
+      tick(3 + round % 4);
+      rst_n = 1;
+      tick(14);
+    end
+    reset_watch = 0;
+    stop_traffic();
+    tick(20);
+    $display("reset in traffic: %0d resets, %0d cycles checked, %0d first accumulations (%0d nonzero)",
+             rounds, reset_cycles_checked, first_writes_checked, first_writes_nonzero);
+    if (first_writes_checked != rounds)
+      fail("a first accumulation after the reset was not checked");
+    if (reset_cycles_checked != rounds / 2 * (2 + LATENCY_INT) + rounds / 2 * (2 + LATENCY_FP))
+      fail("fewer cycles checked after the resets than expected");
+    if (first_writes_nonzero < rounds / 2)
+      fail("too few nonzero first accumulations");
+  endtask
+
   function automatic logic [95:0] impulse_for(int mode);
     logic [95:0] op;
     op = 0;
@@ -741,6 +885,14 @@ module mac_tile_tb;
     measure_start = 0;
     case_mode = 0;
     force_coef = 0;
+    reset_watch = 0;
+    reset_fp = 0;
+    rst_before = 0;
+    low_edges = 0;
+    since_high = -1;
+    reset_cycles_checked = 0;
+    first_writes_checked = 0;
+    first_writes_nonzero = 0;
     forced_we = 0;
     forced_addr = 0;
     forced_data = 0;
@@ -790,6 +942,7 @@ module mac_tile_tb;
       "float": test_float();
       "modes": test_modes();
       "resets": test_resets();
+      "reset_traffic": test_reset_traffic();
       "latency": test_latency();
       default: fail($sformatf("unknown test %s", test));
     endcase
