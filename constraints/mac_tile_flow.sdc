@@ -14,29 +14,61 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 }
 set_load 5 [all_outputs]
 
+# Port budgets count from the register nearest the mean clock arrival. Sign-off loads one corner at
+# a time and takes that register at each corner, while at_mean_arrival with both corners loaded
+# gives one register for both. So the latest arrivals count from the register that sign-off takes
+# at the slow corner, and the earliest from the one it takes at the fast corner, where setup and
+# hold are judged. The flow reads copies of this file from its results, so the procedure stands here.
 source /opt/signoff/sdc.tcl
-set fab [at_mean_arrival fab_clk]
+proc corner_reference {clock scene} {
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    return [at_mean_arrival $clock]
+  }
+  set sinks [::clock_arrival::sinks $clock]
+  if {[dict size $sinks] == 0} {
+    return [list -clock $clock]
+  }
+  if {[dict size $sinks] == 1} {
+    set scene [lindex [dict keys $sinks] 0]
+  }
+  if {![dict exists $sinks $scene]} {
+    error "corner_reference: no scene $scene among [dict keys $sinks]"
+  }
+  set pins [dict get $sinks $scene]
+  set mean [::clock_arrival::mean $pins]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts [format "corner_reference: %s at %s, %s, %.2f ps from the mean" $clock $scene \
+    [lindex $nearest 1] [lindex $nearest 0]]
+  list -clock $clock -reference_pin [lindex $nearest 2]
+}
+
+set late [corner_reference fab_clk slow]
+set early [concat [corner_reference fab_clk fast] -add_delay]
 
 # Operands, configuration, coefficient writes and resets, from the top's registers beside the west edge
 set from_top [get_ports {op_data[*] op_ctrl[*] cfg_block[*] coef_we[*] coef_addr[*] coef_data[*] rst_n cfg_rst_n}]
-set_input_delay {*}$fab -max 400 $from_top
-set_input_delay {*}$fab -min 0 $from_top
+set_input_delay {*}$late -max 400 $from_top
+set_input_delay {*}$early -min 0 $from_top
 
 # Results, to the top's result staging beside the east edge
-set_output_delay {*}$fab -max 400 [get_ports {res_data[*]}]
-set_output_delay {*}$fab -min 0 [get_ports {res_data[*]}]
+set_output_delay {*}$late -max 400 [get_ports {res_data[*]}]
+set_output_delay {*}$early -min 0 [get_ports {res_data[*]}]
 
 # Cascade, from and to the neighbouring tiles across the channel. The column's own 300 ps
 # budget at casc_in also pays for its port buffer and the clock balance of tile 0, so the tile
 # keeps 50 ps of it and a hop between tiles still closes (241 + 791 ps inside the tiles).
-set_input_delay {*}$fab -max 350 [get_ports {casc_in[*]}]
-set_input_delay {*}$fab -min 0 [get_ports {casc_in[*]}]
-set_output_delay {*}$fab -max 900 [get_ports {casc_out[*]}]
-set_output_delay {*}$fab -min 0 [get_ports {casc_out[*]}]
+set_input_delay {*}$late -max 350 [get_ports {casc_in[*]}]
+set_input_delay {*}$early -min 0 [get_ports {casc_in[*]}]
+set_output_delay {*}$late -max 900 [get_ports {casc_out[*]}]
+set_output_delay {*}$early -min 0 [get_ports {casc_out[*]}]
 
 # Scan ports. The enable is free and timed at the fabric clock, so it gets a buffer tree and the
 # chains get hold repair on the same clock tree that shift uses.
-set_input_delay {*}$fab -max 400 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$fab -min 0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$fab -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$fab -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$late -max 400 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$early -min 0 [get_ports {scan_in[*] scan_en}]
+set_output_delay {*}$late -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$early -min 0 [get_ports {scan_out[*]}]

@@ -5,7 +5,7 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(COLUMN_SDC)
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(COLUMN_SPEF)
 }
 set eco_dir $::env(COLUMN_ECO_RESULTS)
 file mkdir $eco_dir
@@ -15,10 +15,12 @@ set block [ord::get_db_block]
 # within a few ps of sign-off, so the margin is the sign-off hold uncertainty again.
 set hold_keep 8
 
-# Setup that the flow's extraction must show before a path is left alone. Sign-off read casc_in[23]
-# 8.8 ps worse than the flow did on eco-r13, and a first ECO that stopped at zero left it 0.8 ps
-# short in sign-off.
-set setup_keep 10
+# Setup that a path must show here before it is left alone. The parasitics are extracted as sign-off
+# extracts them and the port budgets count from sign-off's reference registers, which left this
+# session 0.6 ps more optimistic than sign-off on casc_in[24] at the slow corner and 0.2 ps on
+# ahb_hsel hold at the fast one (runs/column_port_reference.rst). Nets that the ECO reroutes are
+# judged on estimated wires, so the margin is kept at 2 ps.
+set setup_keep 2
 
 proc column_setup_misses {} {
   find_timing_paths -path_delay max -slack_max $::setup_keep -group_path_count 1000 -endpoint_path_count 1

@@ -20,13 +20,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 
-# Routed parasitics. The extraction reaches the timer only through a SPEF: a model written
-# straight after extract_parasitics sees no wires, and its clock insertion came out 30% short.
+# Routed parasitics, as sign-off extracts them (TILE_SPEF)
 set unloaded [mean_clock_arrival fab_clk]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(VIEW_DIR)/mac_tile_$::env(VIEW_CORNER).spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(TILE_SPEF)
 set arrival [mean_clock_arrival fab_clk]
 puts "fab_clk at the registers, $::env(VIEW_CORNER): [format %.1f $arrival] ps routed, [format %.1f $unloaded] ps without wires"
 if {$unloaded < 1.0 || $arrival <= $unloaded} {
