@@ -28,7 +28,7 @@ COLUMN_DONT_USE = *DFFHQx4* *DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFFASRH
 COLUMN_NETLIST = $(COLUMN_BUILD)/synth/mac_column.v
 
 .PHONY: column-synth column-import column-floorplan column-place column-place-repair column-cts column-grt \
-  column-route column-final column-eco column-sources
+  column-route column-final column-eco column-sources column-views
 column-synth: $(COLUMN_NETLIST)
 
 $(COLUMN_NETLIST): $(COLUMN_RTL) constraints/mac_column_func.sdc
@@ -90,13 +90,31 @@ column-final: column-route
 COLUMN_ECO_RESULTS = $(COLUMN_BUILD)/orfs/results/asap7/mac_column/eco
 COLUMN_ECO_ORFS = $(subst FLOW_VARIANT=$(or $(COLUMN_VARIANT),base),FLOW_VARIANT=eco,$(COLUMN_ORFS))
 
-column-eco: column-final
+# Routed parasitics as sign-off extracts them, which the ECO times with
+COLUMN_SPEF = $(COLUMN_RESULTS)/6_final_rcx.spef
+column-spef: column-final
+	$(call extract_spef,$(COLUMN_RESULTS)/6_final.def,$(COLUMN_SPEF),$(abspath $(COLUMN_TILE_LEF)))
+
+column-eco: column-spef
 	mkdir -p $(COLUMN_ECO_RESULTS)
 	$(COLUMN_ORFS) $(COLUMN_IMPORTED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/column_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco COLUMN_ECO_RESULTS=$(CURDIR)/$(COLUMN_ECO_RESULTS)
+	  RUN_LOG_NAME_STEM=6_eco COLUMN_ECO_RESULTS=$(CURDIR)/$(COLUMN_ECO_RESULTS) \
+	  COLUMN_SPEF=$(CURDIR)/$(COLUMN_SPEF)
 	cp -p $(COLUMN_RESULTS)/1_2_yosys.v $(COLUMN_RESULTS)/1_2_yosys.sdc $(COLUMN_RESULTS)/6_final.sdc $(COLUMN_ECO_RESULTS)/
 	$(COLUMN_ECO_ORFS) do-6_report do-gds
 
 # Supply sources of the sign-off configuration from the final layout's M9 straps
 column-sources: column-final
 	python3 scripts/bump_sources.py $(COLUMN_RESULTS)/6_final.def --toml signoff/mac_column.toml
+
+# Hand-off views of the routed column: one session for each corner, on sign-off's parasitics
+COLUMN_VIEWS    = $(COLUMN_BUILD)/views
+COLUMN_TILE_TT ?= build/mac_tile/views/mac_tile_TT.lib
+COLUMN_SIGNOFF ?= build/signoff/mac_column
+
+column-views:
+	mkdir -p $(COLUMN_VIEWS)
+	$(foreach corner,SS TT FF,$(COLUMN_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/column_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(CURDIR)/$(COLUMN_VIEWS) \
+	  VIEW_TILE_LIB=$(abspath $(COLUMN_TILE_$(corner))) \
+	  VIEW_SPEF=$(abspath $(COLUMN_SIGNOFF)/parasitics/$(corner).spef) &&) true

@@ -84,9 +84,20 @@ tile-def:
 	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_stage_def.tcl \
 	  RUN_LOG_NAME_STEM=$(DEF_STAGE)_def DEF_STAGE=$(DEF_STAGE) DEF_FILE=$(TILE_BUILD)/def/$(DEF_STAGE).def
 
-# Hand-off views of the routed tile: one session for each corner
+# Routed parasitics as sign-off extracts them (OpenRCX on the DEF): DEF, SPEF, extra LEFs
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+extract_spef = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TECH_LEF=$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+  SC_LEF="$(wildcard $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef)" EXTRA_LEFS="$(3)" \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DEF_FILE=$(1) SPEF_FILE=$(2) \
+  openroad -exit -no_splash -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/scripts/extract_spef.tcl \
+  > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+
+# Hand-off views of the routed tile: one session for each corner, on the parasitics that sign-off
+# extracts, from the final DEF (make tile-def DEF_STAGE=6_final)
 TILE_VIEWS = $(TILE_BUILD)/views
+TILE_SPEF = $(TILE_VIEWS)/mac_tile.spef
 tile-views:
 	mkdir -p $(TILE_VIEWS)
+	$(call extract_spef,$(TILE_BUILD)/def/6_final.def,$(TILE_SPEF),)
 	$(foreach corner,SS TT FF,$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/tile_views.tcl \
-	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(TILE_VIEWS) &&) true
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_DIR=$(TILE_VIEWS) TILE_SPEF=$(TILE_SPEF) &&) true
