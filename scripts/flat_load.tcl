@@ -55,10 +55,48 @@ foreach tile [lsort -dictionary $tiles] {
   }
 }
 
-# Constraints of the mode
+# Port budgets count from the register nearest the mean clock arrival of the column's own
+# registers, as sign-off takes them with each tile as a macro. Here the tiles' 32,496 registers
+# would outvote the top's 3,120 and move the reference by about 10 ps at the fast corner, so once
+# the constraints have loaded the sign-off helper, its at_mean_arrival is replaced by this.
+set ::flat_references 0
+proc flat_port_reference {clock} {
+  set pins {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    if {[string first / [get_full_name [$pin instance]]] >= 0} continue
+    dict for {scene time} $corners {
+      dict set pins $pin $time
+    }
+  }
+  if {[dict size $pins] == 0} {
+    stop "no register of the column's own takes $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts [format "Port reference of %s: %s, nearest the mean of %d registers of the column's own" \
+    $clock [lindex $nearest 1] [dict size $pins]]
+  incr ::flat_references
+  list -clock $clock -reference_pin [lindex $nearest 2]
+}
+rename source flat_plain_source
+proc source {args} {
+  set result [uplevel 1 [list flat_plain_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock} { flat_port_reference $clock }
+  }
+  return $result
+}
+
 set ::clock_tree_built 1
 if {[catch {source $::env(FLAT_SDC)} message]} {
   stop "cannot read $::env(FLAT_SDC): $message"
+}
+if {$::flat_references == 0} {
+  stop "$::env(FLAT_SDC) sets no port budget by at_mean_arrival"
 }
 if {[llength [all_clocks]] == 0} {
   stop "$::env(FLAT_SDC) defines no clock"
