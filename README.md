@@ -15,14 +15,15 @@ metal 2 to 7 for the column and 2 to 6 for the tile.
 
 ## Status
 
-Signed off at both levels. The RTL is frozen (commit 934c8dc). The tile `mac_tile` gave
-SIGNOFF PASS in a whole sign-off run on its layout at the 350 ps cascade input budget (commit
-2b97b5d, run casc350, runs/tile_signoff.rst). The column `mac_column` gave SIGNOFF PASS in a
-whole run on the tile's views and GDS (commit 0619417, run r14, runs/column_signoff.rst), with
-all 29 checks that apply passed and the tile's own run read by its `levels` check. The
-project's own checks pass on that run: flat timing of the column in both modes, column skew,
-the scan shift simulation through all 16 chains, the four-state reset simulation, the SLVT
-share and the floorplan checks. Nothing stands in signoff/pending.
+Closed piecewise, not yet signed off. Both levels gave SIGNOFF PASS on databases built stage by
+stage: the tile `mac_tile` in a whole sign-off run at commit 2b97b5d (run casc350,
+runs/tile_signoff.rst) and the column `mac_column` in a whole run at commit 0619417 (run r14,
+runs/column_signoff.rst), with the project's own checks passing on r14. The design counts as
+signed off only once one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels
+and the own checks pass, and that run has not been made yet. Since r14 the RTL changed in two
+places that reports asked for (the 4:2 compressor's carry, and the coefficient bank depth in a
+package), and the flow now times with sign-off's parasitics and reference registers
+(runs/column_port_reference.rst). The figures below are from the piecewise runs.
 
 | target | specification | measured | from |
 |---|---|---|---|
