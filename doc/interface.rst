@@ -168,6 +168,28 @@ A disabled block (``en`` = 0) processes every operand as zero in the class of it
 its accumulator takes ``casc_en ? chain_in : 0`` with that class's timing, unchanged, and its
 result is 0. A disabled block with ``casc_en`` therefore passes the chain on.
 
+Blocks along a chain may run in different classes. A block with ``casc_en`` reads
+``chain_in`` on the same edge in both classes (the chain_in row of the latency table) and
+takes the 64 bits that the block below holds on that edge, whichever class wrote them:
+
+===========================  ================================================================
+reading block                use of the 64 chain bits
+===========================  ================================================================
+integer, enabled             added as a 64-bit two's complement integer
+floating point, enabled      bits 31:0 are t, an fp32 value; bits 63:32 are ignored
+disabled, either class       written to the accumulator unchanged
+===========================  ================================================================
+
+Because a floating-point accumulator holds {32'b0, R}, an integer block above a
+floating-point block adds R as an unsigned 32-bit integer. A floating-point block above an
+integer block reads the low 32 bits of the integer sum as an fp32 bit pattern, with the
+usual rules for zero, infinite and NaN inputs. Where the two classes' operand delays are
+mixed, the slot that is read follows from these edges alone. ``res_data`` and ``casc_out``
+show the results like any others.
+
+For example, if block 4 (M27) holds 0x00000001_3F800000 on the edge on which block 5
+(FP32, enabled, ``casc_en``) reads its chain, then block 5 takes t = 1.0.
+
 Floating-point operations
 -------------------------
 
@@ -279,8 +301,8 @@ one cycle. The rule is:
   (``res_data`` is 0) and the accumulator holds its value.
 * Each mode change starts a new sum (the first operand in the new mode is fresh).
 
-Operands of a chain are defined only while every block along the chain processes its operands
-of one slot in the same class.
+A chain whose blocks run in different classes carries the values given under Accumulator and
+cascade.
 
 Coefficient bank
 ----------------

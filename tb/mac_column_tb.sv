@@ -341,8 +341,8 @@ module mac_column_tb;
 
   // Model step on every rising edge; scan mode holds both resets inactive
   always @(posedge bench_clk) begin
-    model.step(rst_n | scan_mode, ahb_hresetn | scan_mode, op_data, op_ctrl, casc_in, ahb_hsel, ahb_haddr,
-               ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready);
+    model.step(rst_n, ahb_hresetn, op_data, op_ctrl, casc_in, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite,
+               ahb_hsize, ahb_hwdata, ahb_hready, scan_mode);
     cycle = cycle + 1;
     if (trace && model.coef_pending)
       $display("cycle %0d: coefficient write to block %0d entry %0d = %h ends", cycle, model.coef_block,
@@ -573,6 +573,25 @@ module mac_column_tb;
     rst_n = 1;
     ahb_hresetn = 1;
     tick(2);
+  endtask
+
+  // Push one transfer so that its wake condition reaches tile t on the n-th edge after the
+  // tile's last one. The write ends one edge after its address phase, and its strobe acts
+  // on the edge after that.
+  task automatic write_at_gate_age(int t, int n, logic [11:0] addr, logic [31:0] data);
+    ahb_wait();
+    tick();
+    while (model.gate_since[t] < n - 3)
+      tick();
+    if (model.gate_since[t] != n - 3)
+      fail($sformatf("tile %0d already %0d edges past its last wake, %0d wanted", t, model.gate_since[t], n));
+    ahb_write(addr, data);
+    ahb_wait();
+  endtask
+
+  task automatic expect_gate(int t, bit open, string where);
+    if (model.gate_open[t] !== open)
+      fail($sformatf("%s: tile %0d gate expected %s", where, t, open ? "open" : "closed"));
   endtask
 
   // Tests
@@ -806,6 +825,31 @@ module mac_column_tb;
       configure_all($urandom_range(0, 2), 1, 1);
       tick($urandom_range(1, 12));
     end
+
+    // chains whose blocks run in different classes, enabled or passing the chain
+    casc_in_kind = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int k = 0; k < BLOCKS; k++) begin
+        mode = $urandom_range(0, 5);
+        ahb_write(12'(4 * k), 32'(block_cfg($urandom_range(0, 3) != 0, mode, $urandom_range(0, 1),
+                                            $urandom_range(0, 1), $urandom_range(0, 1), 1,
+                                            $urandom_range(0, 1), $urandom_range(0, 1))));
+        gen_kind[k] = gen_for_mode(mode);
+      end
+      stride = $urandom_range(0, 1) ? 3 : 1;
+      tick(40);
+    end
+    for (int reader = 0; reader < 2; reader++)
+      for (int source = 0; source < 2; source++)
+        for (int en = 0; en < 2; en++) begin
+          int reads;
+          reads = 0;
+          for (int k = 1; k < BLOCKS; k++)
+            reads += model.blocks[k].chain_reads[reader][source][en];
+          if (reads == 0)
+            fail($sformatf("no chain read by an %s %s block from a %s block", en ? "enabled" : "disabled",
+                           reader ? "floating-point" : "integer", source ? "floating-point" : "integer"));
+        end
     stop_traffic();
     tick(80);
   endtask
@@ -885,6 +929,8 @@ module mac_column_tb;
     tick(40);
     stop_traffic();
     tick(40);
+    if (model.gate_reset_closed == 0)
+      fail("no reset met a closed tile gate");
   endtask
 
   // chains through disabled blocks, draining, and changes behind a closed gate
@@ -946,6 +992,47 @@ module mac_column_tb;
     coef_use_pct = 100;
     ahb_write(12'(4 * 10), 32'(block_cfg(1, 2, 1, 1, 0, 0, 0, 1)));
     tick(40);
+
+    // Wakes on the last edges of the hold-open time and the first ones after it. Tile 4
+    // is enabled by a write, runs, and is disabled again; each new wake is timed from the
+    // write that disabled it.
+    coef_use_pct = 30;
+    for (int k = 0; k < BLOCKS; k++) begin
+      ahb_write(12'(4 * k), 32'(block_cfg(k < 8 || k > 11, 2, 1, 1, 0, 0, 1, 1)));
+      gen_kind[k] = GEN_INT;
+    end
+    ahb_wait();
+    tick(30);
+    expect_gate(4, 0, "tiles 4 and 5 idle");
+    expect_gate(5, 0, "tiles 4 and 5 idle");
+    for (int n = 10; n <= 14; n++) begin
+      int mode;
+      mode = (n % 2) ? 3 : 2;
+      ahb_write(12'(4 * 8), 32'(block_cfg(0, 2, 1, 1, 0, 0, 1, 1)));
+      write_at_gate_age(4, n, 12'(4 * 8), 32'(block_cfg(1, mode, 1, 0, 0, 0, 1, n % 3 == 0)));
+      gen_kind[8] = gen_for_mode(mode);
+      tick(20);
+      ahb_write(12'(4 * 8), 32'(block_cfg(0, mode, 1, 0, 0, 0, 1, 0)));
+      // a mode change alone behind the gate, then the block enabled in that mode
+      write_at_gate_age(4, n + 1, 12'(4 * 9), 32'(block_cfg(0, 5 - mode, 0, 1, 0, 0, 1, 0)));
+      write_at_gate_age(4, 13, 12'(4 * 9), 32'(block_cfg(1, 5 - mode, 0, 1, 0, 0, 1, 0)));
+      gen_kind[9] = gen_for_mode(5 - mode);
+      tick(20);
+      ahb_write(12'(4 * 9), 32'(block_cfg(0, 2, 0, 1, 0, 0, 1, 0)));
+      // a coefficient entry written into tile 5 around its hold-open end
+      ahb_write(12'(4 * 11), 32'(block_cfg(0, 2, 1, 1, 0, 0, 1, 1)));
+      write_at_gate_age(5, n, 12'h400 + 12'(64 * 10 + 4 * (n - 8)), {5'($urandom), pattern(27)});
+    end
+    expect_gate(5, 0, "tile 5 idle after its coefficient writes");
+    coef_use_pct = 100;
+    ahb_write(12'(4 * 10), 32'(block_cfg(1, 2, 1, 1, 0, 0, 0, 1)));
+    ahb_write(12'(4 * 11), 32'(block_cfg(1, 0, 1, 1, 0, 0, 0, 0)));
+    tick(60);
+    for (int n = 11; n <= 13; n++)
+      if (model.gate_wake_after[n] == 0)
+        fail($sformatf("no wake on the %0d-th edge after the last one", n));
+    if (model.gate_wake_cfg == 0 || model.gate_wake_coef == 0)
+      fail("no closed gate woken by a configuration or a coefficient write");
     stop_traffic();
     tick(60);
   endtask
@@ -1213,6 +1300,68 @@ module mac_column_tb;
     ahb_wait();
     casc_in_kind = 1;
     coef_use_pct = 30;
+
+    // Each reset held across a switch into capture mode and back. Tile 5 is idle, so its
+    // gate is closed on the first capture edge. rst_n is low for two fab_clk edges before
+    // the switch, so the tiles see it on one edge only, and operands in flight before it
+    // reach the multiplier outputs after it.
+    configure_all(2, 1, 1);
+    ahb_write(12'(4 * 10), 32'(block_cfg(0, 2, 1, 1, 0, 0, 1, 0)));
+    ahb_write(12'(4 * 11), 32'(block_cfg(0, 3, 1, 1, 0, 0, 1, 0)));
+    start_traffic();
+    tick(40);
+    expect_gate(5, 0, "before capture with rst_n");
+    rst_n = 0;
+    tick(2);
+    enter_capture();
+    tick(20);
+    leave_capture();
+    tick(3);
+    rst_n = 1;
+    tick(30);
+
+    expect_gate(5, 0, "before capture with ahb_hresetn");
+    ahb_hresetn = 0;
+    tick(2);
+    enter_capture();
+    ahb_read(12'(4 * 3));
+    configure_all(2, 1, 1);
+    ahb_write(12'(4 * 10), 32'(block_cfg(0, 2, 1, 1, 0, 0, 1, 0)));
+    ahb_write(12'(4 * 11), 32'(block_cfg(0, 3, 1, 1, 0, 0, 1, 0)));
+    ahb_wait();
+    tick(20);
+    leave_capture();
+    tick(3);
+    ahb_hresetn = 1;
+    ahb_read(12'(4 * 3));
+    configure_all(0, 1, 1);
+    ahb_wait();
+    tick(30);
+
+    // each reset asserted in capture mode and held across the return to fab_clk
+    enter_capture();
+    tick(10);
+    rst_n = 0;
+    tick(5);
+    leave_capture();
+    tick(3);
+    rst_n = 1;
+    tick(30);
+    enter_capture();
+    tick(10);
+    ahb_hresetn = 0;
+    ahb_write(12'(4 * 12), 32'(block_cfg(1, 1, 1, 0, 0, 1, 1, 1)));
+    tick(5);
+    ahb_wait();
+    leave_capture();
+    tick(3);
+    ahb_hresetn = 1;
+    ahb_write(12'(4 * 12), 32'(block_cfg(1, 1, 1, 0, 0, 1, 1, 1)));
+    ahb_read(12'(4 * 12));
+    configure_all(2, 1, 1);
+    ahb_wait();
+    tick(30);
+
     configure_all(2, 1, 1);
     // tile 3 idle, so that its gate is closed when capture mode starts
     ahb_write(12'(4 * 6), 32'(block_cfg(0, 2, 1, 1, 0, 0, 1, 0)));
@@ -1277,6 +1426,8 @@ module mac_column_tb;
     tick(40);
     stop_traffic();
     tick(40);
+    if (model.gate_capture_closed == 0)
+      fail("no capture edge met a closed tile gate");
   endtask
 
   // Main sequence

@@ -258,12 +258,20 @@ package mac_model_pkg;
     bit prev_discarded;
     logic [2:0] prev_mode;
 
+    // class of the last accumulator write, and chain reads counted by
+    // [reader floating point][source floating point][reader enabled]
+    bit acc_fp;
+    int chain_reads [2][2][2];
+
     function new();
       acc = 0;
       res = 0;
       res_kind = KIND_NONE;
       for (int i = 0; i < COEF_DEPTH; i++)
         bank[i] = 0;
+      acc_fp = 0;
+      foreach (chain_reads[i, j, k])
+        chain_reads[i][j][k] = 0;
       flush();
     endfunction
 
@@ -337,7 +345,8 @@ package mac_model_pkg;
     endfunction
 
     function void step(bit kill, bit cfg_clear, bit coef_we, logic [3:0] coef_addr, logic [26:0] coef_data,
-                       logic [95:0] op, logic [7:0] ctrl, logic [9:0] cfg, logic [63:0] chain_in);
+                       logic [95:0] op, logic [7:0] ctrl, logic [9:0] cfg, logic [63:0] chain_in,
+                       bit chain_fp = 0);
       logic [63:0] acc_new;
       bit acc_write;
       slot_t s;
@@ -359,6 +368,7 @@ package mac_model_pkg;
       if (kill) begin
         flush();
         acc = 0;
+        acc_fp = 0;
         res = 0;
         res_kind = KIND_NONE;
         return;
@@ -378,10 +388,14 @@ package mac_model_pkg;
         acc_write = 1;
         s.acc_written = acc_new;
         pipe[INT_ACC] = s;
+        if (s.cfg[7])
+          chain_reads[0][chain_fp][s.en]++;
       end
       s = pipe[CHAIN_READ];
       if (s.valid && s.fp) begin
         s.chain = chain_in;
+        if (s.cfg[7])
+          chain_reads[1][chain_fp][s.en]++;
         if (s.en)
           s.r = fp_result(int'(s.cfg[3:1]) - 3, s.operand, s.cfg[7] ? chain_in[31:0] : s.operand[95:64]);
         pipe[CHAIN_READ] = s;
@@ -395,6 +409,8 @@ package mac_model_pkg;
         acc_new = s.en ? {32'h0, s.r} : (s.cfg[7] ? s.chain : 64'h0);
         acc_write = 1;
       end
+      if (acc_write)
+        acc_fp = pipe[FP_ACC].valid && pipe[FP_ACC].fp;
 
       // result register
       res = 0;
@@ -463,6 +479,16 @@ package mac_model_pkg;
                        s.valid, s.fp, s.en, s.discarded, s.fresh, s.cfg, s.ctrl, s.operand, s.chain, s.r, s.acc_written);
     endfunction
 
+    // an edge of the block's clock would change nothing that the ports show
+    function bit quiet();
+      if (acc != 0 || res != 0)
+        return 0;
+      for (int i = 0; i < FP_RES; i++)
+        if (pipe[i].valid && (pipe[i].en || pipe[i].cfg[7]))
+          return 0;
+      return 1;
+    endfunction
+
     // pipe[i] holds the operand sampled i edges ago, after the shift on this edge
     function void pipe_shift();
       for (int i = 15; i > 0; i--)
@@ -513,6 +539,21 @@ package mac_model_pkg;
     int transfers;
     int errors;
 
+    // tile clock gates: state on the edge just stepped, the hold-open count after it, edges
+    // since the last wake condition, and the events that met a closed gate
+    localparam int GATE_HOLD = 12;
+    bit gate_open [BLOCKS/2];
+    int gate_hold [BLOCKS/2];
+    int gate_since [BLOCKS/2];
+    int gate_wake_after [16];
+    bit cfg_written [BLOCKS];
+    int gate_closed_edges;
+    int gate_wake_cfg;
+    int gate_wake_coef;
+    int gate_reset_closed;
+    int gate_capture_closed;
+    bit scan_1;
+
     function new();
       for (int k = 0; k < BLOCKS; k++) begin
         blocks[k] = new();
@@ -543,6 +584,58 @@ package mac_model_pkg;
       taken = 0;
       transfers = 0;
       errors = 0;
+      for (int t = 0; t < BLOCKS/2; t++) begin
+        gate_open[t] = 1;
+        gate_hold[t] = 0;
+        gate_since[t] = 15;
+      end
+      foreach (gate_wake_after[i])
+        gate_wake_after[i] = 0;
+      for (int b = 0; b < BLOCKS; b++)
+        cfg_written[b] = 0;
+      gate_closed_edges = 0;
+      gate_wake_cfg = 0;
+      gate_wake_coef = 0;
+      gate_reset_closed = 0;
+      gate_capture_closed = 0;
+      scan_1 = 0;
+    endfunction
+
+    // Gate of tile t on this edge, from the registers as they stand before it. A closed
+    // gate must find both blocks quiet, or the gate would show at the ports.
+    function void gate_step(int t, bit scan_mode);
+      bit wake;
+      bit reset_on;
+      reset_on = !(rst_1 | scan_mode) || !(hrst_1 | scan_mode);
+      wake = reset_on || (coef_pending && coef_block / 2 == t);
+      for (int b = 2 * t; b < 2 * t + 2; b++)
+        wake = wake || block_cfg[b][0] || block_cfg[b][7] || cfg_written[b];
+      if (gate_since[t] < 15)
+        gate_since[t]++;
+      if (wake && !scan_mode) begin
+        if (!gate_open[t] && reset_on)
+          gate_reset_closed++;
+        else if (!gate_open[t] && coef_pending && coef_block / 2 == t)
+          gate_wake_coef++;
+        else if (!gate_open[t])
+          gate_wake_cfg++;
+        gate_wake_after[gate_since[t]]++;
+        gate_since[t] = 0;
+      end
+      if (scan_mode && !scan_1 && !gate_open[t])
+        gate_capture_closed++;
+      gate_open[t] = wake || gate_hold[t] != 0 || scan_mode;
+      if (wake)
+        gate_hold[t] = GATE_HOLD - 1;
+      else if (gate_hold[t] != 0)
+        gate_hold[t]--;
+      if (!gate_open[t]) begin
+        gate_closed_edges++;
+        if (datapath_defined && !(blocks[2*t].quiet() && blocks[2*t+1].quiet())) begin
+          $display("model: tile %0d gated while its blocks still work", t);
+          model_errors++;
+        end
+      end
     endfunction
 
     // every error is decided from the address phase alone
@@ -592,12 +685,28 @@ package mac_model_pkg;
     // One edge of fab_clk, with the inputs that the column samples on it.
     function void step(bit rst_n, bit hresetn, logic [1535:0] op_data, logic [127:0] op_ctrl,
                        logic [63:0] casc_in, bit hsel, logic [11:0] haddr, logic [1:0] htrans,
-                       bit hwrite, logic [2:0] hsize, logic [31:0] hwdata, bit hready);
+                       bit hwrite, logic [2:0] hsize, logic [31:0] hwdata, bit hready,
+                       bit scan_mode = 0);
       logic [63:0] old_acc [BLOCKS];
+      bit old_fp [BLOCKS];
       bit kill;
       bit cfg_clear;
       bit err;
       int k;
+      bit rst_top;
+      bit hrst_top;
+
+      // The top registers both reset ports as they are and forces them inactive after the
+      // register in scan mode, so a reset held across a switch acts at once on the way back.
+      rst_top = rst_1 | scan_mode;
+      hrst_top = hrst_1 | scan_mode;
+
+      // tile clock gates, before any register of this edge moves
+      for (int t = 0; t < BLOCKS/2; t++)
+        gate_step(t, scan_mode);
+      for (int b = 0; b < BLOCKS; b++)
+        cfg_written[b] = 0;
+      scan_1 = scan_mode;
 
       // result staging samples the block result registers
       res_alternative = 0;
@@ -607,7 +716,7 @@ package mac_model_pkg;
         res_kinds[b] = blocks[b].res_kind;
       res_port = res_alternative;
       res_lenient = 0;
-      if (!rst_1) begin
+      if (!rst_top) begin
         res_port = 0;
         res_lenient = rst_2;
         for (int b = 0; b < BLOCKS; b++)
@@ -617,11 +726,14 @@ package mac_model_pkg;
       // blocks, one edge after the top's staging
       kill = !rst_2;
       cfg_clear = !hrst_2;
-      for (int b = 0; b < BLOCKS; b++)
+      for (int b = 0; b < BLOCKS; b++) begin
         old_acc[b] = blocks[b].acc;
+        old_fp[b] = blocks[b].acc_fp;
+      end
       for (int b = 0; b < BLOCKS; b++)
         blocks[b].step(kill, cfg_clear, coef_pending && coef_block == b, coef_entry, coef_value,
-                       op_q[96*b +: 96], ctrl_q[8*b +: 8], cfg_q[b], (b == 0) ? casc_in : old_acc[b-1]);
+                       op_q[96*b +: 96], ctrl_q[8*b +: 8], cfg_q[b], (b == 0) ? casc_in : old_acc[b-1],
+                       (b == 0) ? 1'b0 : old_fp[b-1]);
       coef_pending = 0;
       killed = kill;
       if (kill)
@@ -629,7 +741,7 @@ package mac_model_pkg;
 
       // AHB-Lite
       taken = 0;
-      if (!hrst_1) begin
+      if (!hrst_top) begin
         ahb_state = AHB_IDLE;
         for (int b = 0; b < BLOCKS; b++)
           block_cfg[b] = 0;
@@ -645,8 +757,10 @@ package mac_model_pkg;
             if (dp_write) begin
               // a reserved mode leaves the whole register as it was
               if (dp_addr < 12'h040) begin
-                if (hwdata[3:1] < 3'd6)
+                if (hwdata[3:1] < 3'd6) begin
                   block_cfg[dp_addr[5:2]] = hwdata[9:0];
+                  cfg_written[dp_addr[5:2]] = 1;
+                end
               end else if (dp_addr >= 12'h400 && dp_addr < 12'h800) begin
                 coef_pending = 1;
                 coef_block = int'((dp_addr - 12'h400) >> 6);
@@ -676,9 +790,9 @@ package mac_model_pkg;
       for (int b = 0; b < BLOCKS; b++)
         cfg_q[b] = block_cfg[b];
 
-      rst_2 = rst_1;
+      rst_2 = rst_top;
       rst_1 = rst_n;
-      hrst_2 = hrst_1;
+      hrst_2 = hrst_top;
       hrst_1 = hresetn;
     endfunction
 
