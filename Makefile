@@ -27,10 +27,10 @@ run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(
 
 .PHONY: test print-test-steps fp-cases rtl-list xprop bench-tile bench-column early-tile early-column \
         tile-placed-def tile-floorplan-check tile-equiv signoff signoff-tile signoff-column \
-        own-checks views picture clean
+        own-checks views views-check views-timing case-read-views case-model-timing picture clean
 
-TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-slvt case-ir-maps bench-tile bench-column \
-  tile-placed-def flow-check-cases tile-floorplan-check tile-equiv early-tile early-column
+TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-scan-hold case-scan-negedge case-slvt case-ir-maps \
+  case-read-views bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check tile-equiv early-tile early-column
 
 test: $(TEST_STEPS)
 	@echo "make test: every step passed"
@@ -113,9 +113,21 @@ HANDOFF = build/handoff
 COLUMN_FINAL_DEF ?= $(COLUMN_ECO_RESULTS)/6_final.def
 COLUMN_FINAL_GDS ?= $(COLUMN_ECO_RESULTS)/6_final.gds
 
-views:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ir
+# The power-virus drop is also given at 1.25 times the workload's power. The grid is resistive and
+# each cell draws a fixed current, so every pin's drop scales with the power.
+IR_SUPPLY = 0.63
+IR_MARGIN = 1.25
+ir_scaled = mkdir -p $(2) && for net in VDD VSS; do \
+  awk -F, -v OFS=, -v net=$$net 'NR > 1 { $$6 = sprintf("%.6f", net == "VSS" ? $(IR_MARGIN) * $$6 : \
+    $(IR_SUPPLY) - $(IR_MARGIN) * ($(IR_SUPPLY) - $$6)) } 1' $(1)/$$net.voltage.csv > $(2)/$$net.voltage.csv || exit 1; done
+
+views: column-views
+	rm -rf $(HANDOFF) build/views && mkdir -p $(HANDOFF)/ir
 	cp $(COLUMN_FINAL_GDS) $(HANDOFF)/mac_column.gds
+	cp $(COLUMN_VIEWS)/mac_column.lef $(COLUMN_VIEWS)/mac_column_SS.lib $(COLUMN_VIEWS)/mac_column_TT.lib \
+	  $(COLUMN_VIEWS)/mac_column_FF.lib $(HANDOFF)/
+	cat $(COLUMN_VIEWS)/mac_column_SS.insertion $(COLUMN_VIEWS)/mac_column_TT.insertion \
+	  $(COLUMN_VIEWS)/mac_column_FF.insertion > $(HANDOFF)/mac_column.insertion
 	cp $(TILE_VIEWS)/mac_tile.lef $(TILE_VIEWS)/mac_tile_SS.lib $(TILE_VIEWS)/mac_tile_TT.lib $(TILE_VIEWS)/mac_tile_FF.lib $(HANDOFF)/
 	cp $(COLUMN_OUT)/layout/final.v $(HANDOFF)/mac_column.v
 	cp $(TILE_OUT)/layout/final.v $(HANDOFF)/mac_tile.v
@@ -127,6 +139,34 @@ views:
 	  constraints/mac_tile_shift.sdc $(HANDOFF)/
 	python3 scripts/pin_order.py $(COLUMN_FINAL_DEF) --out $(HANDOFF)/mac_column.pins
 	python3 scripts/pin_order.py $(TILE_BUILD)/def/6_final.def --out $(HANDOFF)/mac_tile.pins
-	python3 scripts/ir_maps.py $(COLUMN_OUT)/ir --out $(HANDOFF)/ir/column
-	python3 scripts/ir_maps.py $(TILE_OUT)/ir --out $(HANDOFF)/ir/tile
+	python3 scripts/ir_maps.py $(COLUMN_OUT)/ir --supply $(IR_SUPPLY) --out $(HANDOFF)/ir/column
+	python3 scripts/ir_maps.py $(TILE_OUT)/ir --supply $(IR_SUPPLY) --out $(HANDOFF)/ir/tile
+	$(call ir_scaled,$(COLUMN_OUT)/ir,build/views/ir_column)
+	$(call ir_scaled,$(TILE_OUT)/ir,build/views/ir_tile)
+	python3 scripts/ir_maps.py build/views/ir_column --supply $(IR_SUPPLY) --out $(HANDOFF)/ir/column_x1.25
+	python3 scripts/ir_maps.py build/views/ir_tile --supply $(IR_SUPPLY) --out $(HANDOFF)/ir/tile_x1.25
 	@echo "hand-off views in $(HANDOFF)"
+
+# Read-back of every view, and the column's timing model against flat timing of the routed column
+views-check:
+	python3 scripts/read_views.py --top mac_column --lef $(HANDOFF)/mac_column.lef --outline 134.46 500 \
+	  --supply-layers M8 M9 --free-layers M8 M9 \
+	  --lib $(HANDOFF)/mac_column_SS.lib $(HANDOFF)/mac_column_TT.lib $(HANDOFF)/mac_column_FF.lib \
+	  --gds $(HANDOFF)/mac_column.gds --def $(COLUMN_FINAL_DEF) --cells mac_tile \
+	  --pins $(HANDOFF)/mac_column.pins --work build/views/read_column
+	python3 scripts/read_views.py --top mac_tile --lef $(HANDOFF)/mac_tile.lef --outline 119.232 59.67 \
+	  --lib $(HANDOFF)/mac_tile_SS.lib $(HANDOFF)/mac_tile_TT.lib $(HANDOFF)/mac_tile_FF.lib \
+	  --pins $(HANDOFF)/mac_tile.pins --work build/views/read_tile
+
+views-timing:
+	python3 scripts/model_timing.py --model '$(HANDOFF)/mac_column_{corner}.lib' --insertion $(HANDOFF)/mac_column.insertion \
+	  $(FLAT_INPUTS) --sdc $(FUNC_SDC) --jobs 4 --out build/views/model_timing
+
+case-read-views:
+	$(call expect_failure,$@,python3 scripts/read_views.py --lef tests/cases/views/pin_moved.lef --outline 10 20 \
+	  --supply-layers M8 M9 --free-layers M8 M9 --pins tests/cases/views/pin_moved.pins --work $(CASE_LOG)/views,at 4 um along the south edge in the pin order)
+
+case-model-timing:
+	$(call expect_failure,$@,python3 scripts/model_timing.py --model '$(HANDOFF)/mac_column_{corner}.lib' \
+	  --insertion tests/cases/views/early_reference.insertion $(FLAT_INPUTS) --sdc $(FUNC_SDC) --jobs 4 \
+	  --out $(CASE_LOG)/model_timing,the model reads .* better than flat)
