@@ -359,16 +359,56 @@ ends a write's data phase, or later, uses the new configuration or coefficient.
 Resets
 ------
 
-Both resets are synchronous and registered in the top (and again in each tile), and must be
-held low for at least 3 edges.
+Both resets are synchronous and active low. The top samples each reset port once, ``rst_n``
+in one register for the clock gates and in one register for each tile, and each tile samples
+its ``rst_n`` and ``cfg_rst_n`` once more. At the column's ports both resets must be held low
+for at least 3 edges.
 
-``rst_n`` clears the result staging, every pipeline register of the tiles, the accumulators
-and the drain history, and leaves the configuration and the coefficients alone. The operand
-staging registers are not reset, because the tiles' first stage is held in reset one edge
-longer than the top and never takes their contents during reset. ``res_data`` is 0
-and ``casc_out`` is 0 from the second edge after ``rst_n`` is sampled low. If ``rst_n`` is
+=================================================================  ===========================
+registers                                                          cleared by
+=================================================================  ===========================
+result staging (``res_data`` of the column)                        ``rst_n``, top
+S1 valid, configuration, acc_load, preadd_sub, fresh and discard   ``rst_n``, tile
+S2 controls (all but the multiplier inputs and the operand)        ``rst_n``, tile
+integer controls of S3 to S5                                       ``rst_n``, tile
+multiplier shape of S3 and S4                                      ``rst_n``, tile
+floating-point valid and enable of S3 to S7                        ``rst_n``, tile
+accumulators (``casc_out`` of the tile)                            ``rst_n``, tile
+result controls of S6 and S8                                       ``rst_n``, tile
+result registers (``res_data`` of the tile)                        ``rst_n``, tile
+configuration registers, AHB-Lite state and pending writes         ``ahb_hresetn``, top
+coefficient banks                                                  ``ahb_hresetn``, tile
+=================================================================  ===========================
+
+A register marked "top" is cleared from the edge after the top's reset register samples the
+port low, and one marked "tile" one edge later, from the edge after the tile's own reset
+register samples it low. While either reset is registered low in the top, every tile's clock
+gate is open.
+
+The data registers have no reset. These are the operand staging, the S1 operand and
+coefficient select, the S2 multiplier inputs and operand, the S3 and S4 partial sums, the S5
+product and lanes, the floating-point data of S3 to S7 and the S6 lanes. No port shows their
+contents after a reset, because every register that marks them valid is cleared.
+
+``rst_n`` leaves the configuration and the coefficients alone. ``res_data`` is 0 from the
+first edge after ``rst_n`` is sampled low, and ``casc_out`` from the second. If ``rst_n`` is
 first sampled high on edge D, the operands sampled on edge D are dropped and those sampled on
 edge D+1 are the first ones taken.
+
+A tile treats a reset of any length in the same way, including the 1- and 2-edge resets that
+the top passes on around a switch into capture (below). On every edge on which the tile's
+own reset register is low, its blocks clear the registers above, so a 1-edge reset clears
+them exactly as the first edge of a longer one does. Operands in flight are lost, and nothing
+sampled before the reset reaches ``res_data`` or ``casc_out`` of the tile. If the tile first
+samples ``rst_n`` low on edge E and first samples it high on edge D (D = E+1 for a 1-edge
+reset), then:
+
+* the tile's ``res_data`` and ``casc_out`` are 0 from edge E+1 until the first operand taken
+  after the reset writes the result register or the accumulator;
+* the operands sampled on edge D are dropped and those sampled on edge D+1 are the first
+  ones taken;
+* the first operand taken starts a new sum and is never discarded, whatever class the
+  operands before the reset had.
 
 ``ahb_hresetn`` returns every configuration register and coefficient to 0 and leaves the
 datapath running, so every block becomes a disabled M27 block and the drain rule applies to
@@ -376,7 +416,14 @@ operands in flight. While it is registered low the slave answers OKAY and takes 
 If ``ahb_hresetn`` is first sampled high on edge D, the first address phase taken is on
 edge D+1.
 
-In scan mode both resets are held inactive.
+In scan mode both resets are held inactive. ``scan_mode`` forces the outputs of the top's
+reset registers high, and the registers themselves go on sampling the ports on every edge of
+the selected clock. A reset held low across a switch from func into capture therefore acts on
+the tiles only for the func edges that remain. If the top first samples ``rst_n`` low on edge
+E and ``scan_mode`` rises after edge E+n, each tile samples its ``rst_n`` low on edges E+1 to
+E+n only, however small n is. A reset that the top's registers have already sampled low when
+``scan_mode`` falls acts at once. The top's result staging is cleared, and each tile samples
+its ``rst_n`` low, on the first edge after ``scan_mode`` falls.
 
 Clock gates
 -----------

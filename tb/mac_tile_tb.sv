@@ -465,7 +465,8 @@ module mac_tile_tb;
       result_at = 1 + (reset_fp ? LATENCY_FP : LATENCY_INT);
       hi_res = res_data[147:74];
 
-      // cleared from the second edge that samples the reset low until the first write
+      // cleared from the edge after the first one that samples the reset low, until the first
+      // write or result of the first operand taken
       if (low_edges >= 2 || (since_high >= 0 && since_high < write_at))
         if (casc_out !== 64'h0)
           fail($sformatf("casc_out %h during or right after the reset, expected 0", casc_out));
@@ -785,12 +786,17 @@ module mac_tile_tb;
   endtask
 
   // rst_n in mid-traffic with the chain running from casc_in through both blocks, classes
-  // taking turns, pulses of 3 to 6 edges landing at random points of the traffic
+  // taking turns, pulses of 1 to 6 edges landing at random points of the traffic. Pulses of
+  // 1 and 2 edges are real: the column forces its registered reset off in scan mode, so a
+  // reset held across a switch into capture reaches the tiles for the func edges left.
   task automatic test_reset_traffic();
     int rounds;
     int mode_lo;
     int mode_hi;
-    rounds = 24;
+    int pulse_edges;
+    int pulses [7];
+    rounds = 36;
+    pulses = '{0, 0, 0, 0, 0, 0, 0};
     load_coefficients();
     coef_use_pct = 30;
     special_pct = 4;
@@ -798,7 +804,8 @@ module mac_tile_tb;
     reset_watch = 1;
     for (int round = 0; round < rounds; round++) begin
       reset_fp = round % 2;
-      mode_lo = reset_fp ? 3 + (round / 2) % 3 : (round / 2) % 3;
+      pulse_edges = 1 + (round / 2) % 6;
+      mode_lo = (round / 12 + round / 2) % 3 + (reset_fp ? 3 : 0);
       mode_hi = reset_fp ? $urandom_range(3, 5) : $urandom_range(0, 2);
       // en, casc_en and acc_en on in both blocks
       set_cfg(0, random_cfg(mode_lo) | 10'h181);
@@ -806,8 +813,10 @@ module mac_tile_tb;
       casc_in_kind = reset_fp ? 2 : 1;
       tick($urandom_range(16, 30));
       rst_n = 0;
-      tick(3 + round % 4);
+      tick(pulse_edges);
       rst_n = 1;
+      if (low_edges == pulse_edges)
+        pulses[pulse_edges]++;
       tick(14);
     end
     reset_watch = 0;
@@ -815,6 +824,11 @@ module mac_tile_tb;
     tick(20);
     $display("reset in traffic: %0d resets, %0d cycles checked, %0d first accumulations (%0d nonzero)",
              rounds, reset_cycles_checked, first_writes_checked, first_writes_nonzero);
+    $display("reset in traffic: pulses of 1 to 6 edges %0d %0d %0d %0d %0d %0d", pulses[1], pulses[2],
+             pulses[3], pulses[4], pulses[5], pulses[6]);
+    for (int edges = 1; edges <= 6; edges++)
+      if (pulses[edges] != rounds / 6)
+        fail($sformatf("%0d pulses of %0d edges seen at rst_n, expected %0d", pulses[edges], edges, rounds / 6));
     if (first_writes_checked != rounds)
       fail("a first accumulation after the reset was not checked");
     if (reset_cycles_checked != rounds / 2 * (2 + LATENCY_INT) + rounds / 2 * (2 + LATENCY_FP))
