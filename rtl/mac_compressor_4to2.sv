@@ -21,11 +21,14 @@ module mac_compressor_4to2 #(
 
   // The lateral carry depends only on the first three inputs, so it never ripples.
   // Carries out of the top bit are dropped, so the pair is exact modulo 2^WIDTH.
+  // The carry is written as gates rather than a choice on blend: with an unknown blend (flops
+  // without reset, from power-up) and equal arms a choice gives a value in simulation that
+  // the gates do not keep, and the two descriptions would then differ in four-state runs.
   assign lateral[0] = 1'b0;
   assign carry[0] = 1'b0;
   for (genvar i = 0; i < WIDTH - 1; i++) begin : g_carry
     assign lateral[i+1] = (in_a[i] & in_b[i]) | (in_c[i] & (in_a[i] | in_b[i]));
-    assign carry[i+1] = blend[i] ? lateral[i] : in_d[i];
+    assign carry[i+1] = (blend[i] & lateral[i]) | (~blend[i] & in_d[i]);
   end
 
 endmodule
