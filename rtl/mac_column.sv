@@ -31,7 +31,7 @@ module mac_column (
   output logic [15:0]   scan_out
 );
 
-  import mac_pkg::COEF_DEPTH;
+  localparam int COEF_DEPTH = mac_pkg::COEF_DEPTH;
 
   logic          clk;
   logic [7:0]    clk_tile;

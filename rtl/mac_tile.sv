@@ -18,7 +18,7 @@ module mac_tile (
   output logic [1:0]   scan_out
 );
 
-  import mac_pkg::COEF_DEPTH;
+  localparam int COEF_DEPTH = mac_pkg::COEF_DEPTH;
 
   logic        rst_q;
   logic        cfg_rst_q;
