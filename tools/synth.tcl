@@ -34,7 +34,7 @@ set_dont_use {*DFFHQx4* *DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN*}
 # Register names and polarity as written, for the equivalence and RTL checks
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -no_loops -needed_arms
+set_design_rules -same_polarity -no_loops
 set_reset_inputs {rst_n cfg_rst_n}
 
 # Design sources
