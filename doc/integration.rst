@@ -2,63 +2,146 @@ Integration notes
 =================
 
 The column is a hard macro of the fabric, placed 48 times in the device. This page gives what
-chip integration needs to place, supply, clock and connect it. The ports and their behaviour
-are in the interface specification, and the sizes behind these numbers in the plan.
+chip integration needs to place, supply, clock and connect it, and how to build its views. The
+ports and their behaviour are in the interface specification, and the sizes behind these numbers
+in the plan. Figures marked with a run come from that run of the run table.
 
-Placement on the bump grid
---------------------------
+Outline and placement on the bump grid
+--------------------------------------
+
+The column is 134.46 um wide and 500 um high, with its origin at the lower left corner. It is
+placed in R0 only.
 
 The bumps sit on a 50 um grid with VDD and VSS alternating as a checkerboard. The column's
-power grid and its IR-drop sign-off assume bumps at (25 + 50i, 25 + 50j) um from the
-column's origin, VDD where i + j is even. The column's origin (its lower left corner) must
-therefore lie 25 um west and 25 um south of a VDD bump centre, not on it.
-
-The column's height is a whole number of 100 um, so a column stacked directly above another
-(the cascade ports abut) sees the same pattern of bumps. Columns are placed in R0 only.
+power grid and its drop sign-off assume bumps at (25 + 50i, 25 + 50j) um from the column's
+origin, VDD where i + j is even. The origin must therefore lie 25 um west and 25 um south of a
+VDD bump centre, not on it. Over one column that gives 30 bumps, 15 of each rail, in three
+columns at x = 25, 75 and 125 um. The column's height is a whole number of 100 um, so a column
+stacked directly above another sees the same pattern of bumps.
 
 Supply
 ------
 
-VDD and VSS enter only through the bumps, on the M9 straps under each bump of the same rail.
-M8 and M9 hold only power. The column uses no metal above M9 and needs no other supply.
+VDD and VSS enter only through the bumps. M9 carries vertical straps in pairs every 10 um, VDD
+2.5 um and VSS 7.5 um past each 10 um line from the origin, so that each bump covers two straps
+of its own rail. M8 carries horizontal straps in pairs every 8 um. The LEF abstract gives the
+M9 straps (14 VDD, 13 VSS) and the M8 straps (63 VDD, 62 VSS) as pins of the supply ports, and
+blocks M1 to M7 only. M8 and M9 hold only power. The column uses no metal above M9 and needs no
+other supply.
 
-Clock and reset
----------------
+The worst static drop under the power-virus workload and the maps per rail are delivered with
+the views (ir/, at the workload's power and at 1.25 times it).
+
+Pins
+----
+
+=========  ==================  ===================================================================
+edge       layers              pins
+=========  ==================  ===================================================================
+west       M4 and M6           ``op_data`` and ``op_ctrl``, block 0 at the south to block 15 at the
+                               north, each block's bits in ascending order
+east       M4 and M6           ``res_data``, in the same order
+south      M5                  ``casc_in``, ``fab_clk``, ``scan_clk``, ``rst_n``, AHB-Lite and scan
+north      M5                  ``casc_out``
+=========  ==================  ===================================================================
+
+Each ``casc_out`` bit sits at the same x as its ``casc_in`` bit, so the chain connects by
+abutment. The pin order is written by the column's floorplan script and delivered as
+mac_column.pins, one row per pin with its edge, layer and position.
+
+Clock
+-----
 
 ``fab_clk`` enters on the south edge. Its root is a buffer next to the pin, followed by the
-scan clock mux and the tree up the west strip. The port budgets (operands 560 ps, results
-470 ps, AHB-Lite 500 ps, cascade 300 and 900 ps) count from the mean arrival of the clock at
-the column's port registers, not from the ``fab_clk`` pin. The fabric's flip-flops that launch
-into or capture from the column must be clocked with the same insertion delay, within 30 ps.
-The column's insertion delay at each corner is given in the table below.
+scan clock mux, the eight tile clock gates and the tree up the west strip. The port budgets
+(operands 560 ps, results 470 ps, AHB-Lite 500 ps, cascade 300 and 900 ps) count from the clock
+arrival at one of the column's port registers, the one nearest the mean arrival of all of
+them, and not from the ``fab_clk`` pin. With the 5% timing derate that register's late arrival
+is the reference for setup and its early arrival the reference for hold. The fabric's
+flip-flops that launch into or capture from the column must be clocked with the same insertion
+delay, within 30 ps.
 
-=========  ==============================================
-corner     insertion delay from fab_clk to port registers
-=========  ==============================================
-SS         493 ps
-TT         372 ps
-FF         303 ps
-=========  ==============================================
+=======  =======================  ========================  ===============================
+corner   mean at port registers   reference, early to late  reference register
+=======  =======================  ========================  ===============================
+SS       488.4 ps                 455.5 to 521.4 ps         ``u_operand_staging_2`` bit 104
+TT       369.1 ps                 344.4 to 393.8 ps         ``u_operand_staging_1`` bit 44
+FF       301.2 ps                 280.1 to 322.2 ps         ``u_operand_staging_7`` bit 34
+=======  =======================  ========================  ===============================
 
-These are the mean arrivals at the port registers in the column's whole sign-off run (run r14
-of the run table).
+These are from the column's views of run r14, measured from the ``fab_clk`` pin with no
+driving cell on it (mac_column.insertion gives them with each build of the views).
+
+Resets
+------
 
 ``rst_n`` and ``ahb_hresetn`` are synchronous to ``fab_clk`` and must be held low for at least
-three cycles. ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low in functional
-use, and ``fab_clk`` is held low during scan shift.
+three edges. ``rst_n`` alone clears the datapath: results, accumulators and the chain, and every control of the pipeline, while the
+configuration and the coefficients stay. ``ahb_hresetn`` alone clears the configuration and
+the coefficients, so every block becomes a disabled M27 block, while operands in flight drain.
+After either reset a tile's clock gate stays open for 12 cycles. Both resets are held inactive
+while ``scan_mode`` is 1. The interface specification gives the edges.
+
+Scan
+----
+
+There are 16 chains, all shifted on ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en``
+at 1, and ``fab_clk`` held low. Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile
+k/2 and then through the top's own flip-flops nearest that tile to ``scan_out[k]``. Every chain
+inverts, and the scan shift simulation of the routed netlists of run r14 gave these lengths:
+
+======================  =============
+chains                  flip-flops
+======================  =============
+0                       2,328
+1                       2,284
+2                       2,304
+4                       2,264
+3, 7, 9, 11, 13         2,176 each
+5                       2,177
+6, 8, 10, 14            2,239 each
+12                      2,238
+15                      2,185
+======================  =============
+
+The 16 chains hold 35,616 flip-flops, every register of the column.
 
 Cascade between columns
 -----------------------
 
-``casc_out`` of a column drives ``casc_in`` of the column above it by abutment. Its pins line
-up at the same x on the north and south edges. The two budgets add up to 1200 ps, more than a
-period, so the hop closes with a register at each end and no logic between. Blocks of the
-lower column that only pass the chain on to the column above must have ``casc_en`` set.
+``casc_out`` of a column drives ``casc_in`` of the column above it by abutment. The two budgets
+add up to 1,200 ps, more than a period, but inside the column a register sits at each end of
+the hop with only a port buffer before and after it. Timed through two instances of the
+column's Liberty model, with the 30 ps of clock arrival tolerance added to the uncertainty, the
+hop closes by 116.7 ps for setup at SS and 48.6 ps for hold at FF (run r14's views). Blocks of
+the lower column that only pass the chain on to the column above must have ``casc_en`` set.
 
-Pin order
----------
+Views
+-----
 
-The pin order is written by the column's floorplan script and delivered with the LEF.
-Operand pins run on the west edge from block 0 at the south to block 15 at the north, each
-block's bits in ascending order, and result pins likewise on the east edge. The AHB-Lite,
-clock, reset and scan pins are on the south edge.
+``make signoff`` builds and signs off both levels, and ``make views`` then writes the hand-off
+into build/handoff: the column's GDS with the tiles merged, its LEF abstract, Liberty models at
+SS, TT and FF, netlist, SPEF per corner and the SDC of each mode; the tile's LEF, Liberty,
+netlist and SPEF; the pin order of both levels; and the drop maps. ``make views-check`` reads
+every view back, and ``make views-timing`` compares the column's model with flat timing of the
+routed column.
+
+The Liberty models carry the 5% derate in their setup and hold arcs but not in their delay
+arcs, so a top applies its own derate, which then falls on the delay arcs alone. Timed that
+way, with the reference arrivals above, the model lay within 1.2 ps of flat timing on the
+optimistic side and at most 5.6 ps on the pessimistic side on every port group (run r14).
+
+The delivered SDCs count their budgets through the sign-off helper that they source
+(/opt/signoff/sdc.tcl). An integrator without it replaces ``at_mean_arrival fab_clk`` with
+``-clock fab_clk -reference_pin`` and the reference register of the table above.
+
+Not checked
+-----------
+
+- The views were not checked shape by shape against the GDS, and the abstract had no DRC or
+  LVS of its own.
+- The TT model, the scan ports and shift mode were not compared with flat timing.
+- The hop between two columns was timed through the models only, not flat across two column
+  netlists.
+- The drop at 1.25 times the workload's power is the solved drop scaled at each pin, which a
+  resistive grid with fixed currents gives exactly, not a second solution.
