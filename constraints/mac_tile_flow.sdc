@@ -19,6 +19,9 @@ set_load 5 [all_outputs]
 # gives one register for both. So the latest arrivals count from the register that sign-off takes
 # at the slow corner, and the earliest from the one it takes at the fast corner, where setup and
 # hold are judged. The flow reads copies of this file from its results, so the procedure stands here.
+# Each -min delay is set without -add_delay, so that it also replaces the delay without a reference
+# pin that the flow read before the tree; with -add_delay that one stayed and held the inputs to
+# the ideal clock edge, and hold repair padded every input by about 200 ps.
 source /opt/signoff/sdc.tcl
 proc corner_reference {clock scene} {
   if {[info commands ::clock_arrival::sinks] eq ""} {
@@ -47,7 +50,7 @@ proc corner_reference {clock scene} {
 }
 
 set late [corner_reference fab_clk slow]
-set early [concat [corner_reference fab_clk fast] -add_delay]
+set early [corner_reference fab_clk fast]
 
 # Operands, configuration, coefficient writes and resets, from the top's registers beside the west edge
 set from_top [get_ports {op_data[*] op_ctrl[*] cfg_block[*] coef_we[*] coef_addr[*] coef_data[*] rst_n cfg_rst_n}]
