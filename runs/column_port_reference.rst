@@ -42,6 +42,26 @@ Sign-off took op_data_out[104] at SS and op_data_out[68] at FF, whose arrival li
 of op_data_out[34]. The 0.6 ps that remain at casc_in[24] are between the two timers with the same
 reference and the same SPEF.
 
+A trap in the first version
+---------------------------
+
+The first version gave the -min delays ``-add_delay``, since they may name another register than
+the -max delays. The flow reads its SDC before the tree, when the budgets have no reference pin,
+and again after it. With ``-add_delay`` the -min delays read before the tree stayed beside the new
+ones, and hold then counted the inputs from the ideal clock edge. A clean build of both levels
+(commit 7093ada) showed it: the tile's hold repair after global route inserted 479 buffers instead
+of 276, its views gave ``cfg_block[13]`` a setup time of 323.9 ps against 145.3 ps and a hold time
+of -162.0 ps against +53.4 ps, and the column's configuration paths into tiles 5 to 7 missed setup
+by up to 101 ps. Timed on the tile's routed database with the SDC read twice, as the flow reads
+it, ``cfg_block[13]`` hold at FF read::
+
+    with -add_delay          0.0    0.0 v input external delay     -65.5   slack (VIOLATED)
+    without -add_delay       0.0   92.5 v input external delay      27.0   slack (MET)
+    at_mean_arrival before   0.0   92.7 v input external delay      27.2   slack (MET)
+
+Without ``-add_delay`` the -min delay replaces the stale one and the -max delay of the other
+register stays (setup of ``cfg_block[13]`` at SS 410.8 ps against 411.1 ps before).
+
 ECO margin
 ----------
 
