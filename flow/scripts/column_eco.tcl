@@ -2,11 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-set ::clock_tree_built 1
-read_sdc $::env(COLUMN_SDC)
+
+# Parasitics before the constraints, as sign-off reads them: the budgets' reference register is
+# chosen when the SDC is read, and on the estimated wires it lay 0.4 ps off the mean and hid a
+# 3 ps miss at casc_in[26] in a clean build.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(COLUMN_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(COLUMN_SDC)
 set eco_dir $::env(COLUMN_ECO_RESULTS)
 file mkdir $eco_dir
 set block [ord::get_db_block]
