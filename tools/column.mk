@@ -95,12 +95,19 @@ COLUMN_SPEF = $(COLUMN_RESULTS)/6_final_rcx.spef
 column-spef: column-final
 	$(call extract_spef,$(COLUMN_RESULTS)/6_final.def,$(COLUMN_SPEF),$(abspath $(COLUMN_TILE_LEF)))
 
+# The ECO runs twice. The second pass works on the first pass's routed result with its own
+# extraction, since rerouting the edited nets also moves wires of untouched neighbours.
+COLUMN_ECO_SPEF = $(COLUMN_ECO_RESULTS)/6_final_rcx.spef
+column_eco_pass = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/column_eco.tcl RUN_LOG_NAME_STEM=$(2) \
+  COLUMN_ECO_RESULTS=$(CURDIR)/$(COLUMN_ECO_RESULTS) COLUMN_SPEF=$(CURDIR)/$(3)
+
 column-eco: column-spef
 	mkdir -p $(COLUMN_ECO_RESULTS)
-	$(COLUMN_ORFS) $(COLUMN_IMPORTED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/column_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco COLUMN_ECO_RESULTS=$(CURDIR)/$(COLUMN_ECO_RESULTS) \
-	  COLUMN_SPEF=$(CURDIR)/$(COLUMN_SPEF)
+	$(call column_eco_pass,$(COLUMN_ORFS) $(COLUMN_IMPORTED),6_eco,$(COLUMN_SPEF))
 	cp -p $(COLUMN_RESULTS)/1_2_yosys.v $(COLUMN_RESULTS)/1_2_yosys.sdc $(COLUMN_RESULTS)/6_final.sdc $(COLUMN_ECO_RESULTS)/
+	$(COLUMN_ECO_ORFS) do-6_report do-gds
+	$(call extract_spef,$(COLUMN_ECO_RESULTS)/6_final.def,$(COLUMN_ECO_SPEF),$(abspath $(COLUMN_TILE_LEF)))
+	$(call column_eco_pass,$(COLUMN_ECO_ORFS),6_eco_2,$(COLUMN_ECO_SPEF))
 	$(COLUMN_ECO_ORFS) do-6_report do-gds
 
 # Supply sources of the sign-off configuration from the final layout's M9 straps
