@@ -69,6 +69,32 @@ With both fixes the flow reads casc_in[24] 0.6 ps above sign-off and ahb_hsel 0.
 Nets that the ECO reroutes are judged on estimated wires until the next extraction, so the ECO's
 setup margin (flow/scripts/column_eco.tcl) is now 2 ps instead of 10.
 
+Outputs read differently
+------------------------
+
+On outputs the two timers part. For ``casc_out[23]`` on a clean build's ECO database, with the
+same SPEF, sign-off took the reference register's clock late for the required time and gave no
+reconvergence credit, while the router's timer took it early and gave 34.1 ps of credit::
+
+    sign-off          1.7490 ^ u_operand_staging_3.op_data_out[121]$_DFF_P_/CLK
+                      0.0000   clock reconvergence pessimism     slack +31.4 ps
+    router's timer  1676.8180 ^ u_operand_staging_3.op_data_out[178]$_DFF_P_/CLK
+                     34.1470   clock reconvergence pessimism     slack -6.5 ps
+
+So the flow reads the column's outputs about 38 ps worse than sign-off does, and the ECO sizes
+``casc_out`` port buffers that sign-off would pass. That costs only cells at the north edge, and
+it is left so: the inputs, where both agree within 0.6 ps, are where the column is tight.
+
+Two ECO passes
+--------------
+
+In the clean build the ECO's first pass upsized the hold buffer of ``casc_in[26]`` and its port
+buffer, and the router, rerouting the touched nets, lengthened the wire from ``casc_in[0]``'s
+hold buffer to tile 0 (2.73 to 3.40 fF), which took 9.6 ps and left ``casc_in[0]`` at -6.8 ps in
+sign-off. The ECO now runs a second pass on the first pass's routed result and its own
+extraction. The second pass resized that hold buffer and port buffer, and sign-off then passed
+every slack item.
+
 The tile's views
 ----------------
 
