@@ -26,8 +26,25 @@ set hold_keep 8
 # judged on estimated wires, so the margin is kept at 2 ps.
 set setup_keep 2
 
+# Paths from the cascade inputs into tile 0 are held to more. There the tile's Liberty model, which
+# both this session and sign-off use, reads setup up to 18 ps better than flat timing of the
+# tile's netlist (casc_in[1] in a clean build: +6.6 ps by the model, -11.2 ps flat), so they are
+# taken as failing below 20 ps.
+set casc_in_keep 20
+
 proc column_setup_misses {} {
-  find_timing_paths -path_delay max -slack_max $::setup_keep -group_path_count 1000 -endpoint_path_count 1
+  set misses [find_timing_paths -path_delay max -slack_max $::setup_keep -group_path_count 1000 -endpoint_path_count 1]
+  set ends {}
+  foreach path $misses {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  foreach path [find_timing_paths -from [get_ports {casc_in[*]}] -path_delay max -slack_max $::casc_in_keep \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    if {![dict exists $ends [get_full_name [get_property $path endpoint]]]} {
+      lappend misses $path
+    }
+  }
+  return $misses
 }
 
 proc column_report {label} {
@@ -144,6 +161,13 @@ foreach name [lsort -unique $sized] {
 # Sizing on the failing paths alone, with the hold margin kept. The extracted parasitics stay in
 # use, since the global routing estimate reads the column twice as many misses as extraction.
 repair_timing -setup -few_cells -skip_pin_swap -hold_margin $hold_keep
+
+# Hold of paths that the routed column left nearly without margin, such as scan links between
+# flops on clock branches 70 ps apart, and that rerouting the edits can take below zero
+set hold_floor 3
+if {[sta::worst_slack -min] < $hold_floor} {
+  repair_timing -hold -hold_margin $hold_floor -setup_margin $setup_keep
+}
 
 # New and resized cells are legalised, the rest stays where it was. A wider port buffer in the
 # north margin overlaps its neighbour unless it too is left free to move.
