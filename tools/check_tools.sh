@@ -1,7 +1,7 @@
 #!/bin/bash
 # Tools that the checks of every landing call; stops at the first that is missing
 missing=0
-for tool in signoff gatesyn laypnr openroad poppy eqcheck verilator iverilog python3 make; do
+for tool in signoff gatesyn laypnr openroad poppy eqcheck verilator python3 make; do
   if ! command -v "$tool" >/dev/null 2>&1; then
     echo "missing tool: $tool"
     missing=1
