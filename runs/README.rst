@@ -216,6 +216,40 @@ flat-r14         x     flat timing   +3.7      0       +3.5                     
 ===============  ====  ============  ========  ======  ========  ==========  ===  =====  ==================================================
 
 
+Clean builds
+------------
+
+From here on every run is one ``make signoff NUM_CORES=8 COLUMN_THREADS=8 SIGNOFF_CORES=8``
+(``SIGNOFF_CORES="8 --record"`` for the trials) in a fresh clone with build/ linked to an empty
+folder, so every stage of both levels is rebuilt from the commit named. Slacks are sign-off's, in
+ps, setup at SS and hold at FF; "flat" is the project's flat timing of the column.
+
+==========  =======  ===========================  =================================================
+run         commit   result                       note
+==========  =======  ===========================  =================================================
+clean-1     0e14e01  tile FAIL (rtl, record)      The RTL check failed on 202 registers; traced
+                                                  later to the import inside mac_tile
+                                                  (tools/notes/compressor_power_up.rst). The tile's
+                                                  repair after global route resized 3,134 cells.
+clean-2     a31e5d3  tile FAIL (rtl)              The same with the compressor's choice restored,
+                                                  which showed that the form was not the cause.
+clean-3     7093ada  tile PASS +23.3 / +9.1,      The flow's -min delays kept the unreferenced ones
+                     column stopped               (column_port_reference): 479 hold buffers in the
+                                                  tile, its views 180 ps off at cfg_block, the
+                                                  column -101 ps at the configuration paths.
+clean-4     f767315  tile PASS +26.9 / +8.9,      Column ECO chose its reference before the SPEF and
+                     column FAIL slack            missed casc_in[26] (-3.4 ps). With the ECO fixed
+                                                  (a1b96cf), casc_in[0] -6.8 ps after the reroute;
+                                                  with a second ECO pass (6e2f2bd), PASS +3.8 /
+                                                  +0.1, recorded into runs/signoff.csv (dbda4d3).
+whole-1     dbda4d3  both PASS; flat FAIL         Reproduced clean-4 figure for figure. Flat setup
+                                                  -11.2 ps at casc_in[1] into tile 0, 5 endpoints
+                                                  (runs/signoff_whole.rst), so own-checks stopped.
+eco-c4      5e2e357  column slack PASS +12.1 /    On clean-4's routed column at 6 threads: cascade
+                     +11.1; flat +12.1 / +11.8    inputs held to 20 ps, hold below 3 ps repaired.
+whole-2     5e2e357  see runs/signoff_whole.rst   The whole run of record.
+==========  =======  ===========================  =================================================
+
 Records
 -------
 
@@ -234,3 +268,9 @@ Records
 - column_eco.rst: the ECO stage on the routed column.
 - column_cascade_skew.rst: tile 0's clock delayed against the cascade input budget.
 - column_signoff.rst: the whole sign-off runs of the column.
+- column_port_reference.rst: the flow's parasitics and reference registers made to agree with
+  sign-off, the -add_delay trap, the outputs' reference in two timers, and the two ECO passes.
+- bench_mutants.rst: the tests that answer each surviving mutant.
+- views.rst: the hand-off views, their read-back, the column model against flat timing and the
+  hop between two columns.
+- signoff_whole.rst: the whole make signoff runs from a clean checkout.

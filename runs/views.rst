@@ -199,3 +199,60 @@ Not checked
   abstract. fab_clk is a signal pin in the LEF, not a clock pin.
 - The tile's abstract (unchanged here) has its supply pins on M6 and blocks M6 over the whole
   tile.
+
+Views of run whole-2
+--------------------
+
+The figures above come from the views of run r14. ``make views``, ``make views-check`` and
+``make views-timing`` were run again on the build of run whole-2 (commit 5e2e357), in the same
+clean clone, after its ``make signoff``. The hand-off came to 283 MB: mac_column.gds 60.9 MB,
+mac_column.lef 484 kB, mac_column_{SS,TT,FF}.lib 8.4, 8.2 and 8.1 MB, mac_column.v 2.3 MB,
+mac_column_*.spef 29.7 MB each, mac_column.pins 104 kB, mac_tile.lef 88 kB,
+mac_tile_{SS,TT,FF}.lib 1.5 MB each, mac_tile.v 3.1 MB, mac_tile_*.spef 36.8 MB each,
+mac_tile.pins 17 kB, and the drop maps (132 kB). The read-back passed at both levels::
+
+    lef: mac_column 134.46 x 500 um, 3109 pins, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 RVTN RVTP
+    lib: mac_column_SS.lib: 3107 ports
+    pins: 3107 rows against the LEF
+    gds: top cells mac_column, 215 cells, 43 layers
+    read_views: PASS
+    lef: mac_tile 119.232 x 59.67 um, 547 pins, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 RVTN RVTP
+    read_views: PASS
+
+The clock arrivals that the views give (mac_column.insertion)::
+
+    fab_clk SS mean 532.0 early 496.4 late 567.5 reference u_operand_staging_3.op_data_out[178]$_DFF_P_/CLK
+    fab_clk TT mean 405.8 early 379.6 late 432.0 reference u_operand_staging_4.op_ctrl_out[3]$_DFF_P_/CLK
+    fab_clk FF mean 333.7 early 312.5 late 355.0 reference u_operand_staging_3.op_data_out[16]$_DFF_P_/CLK
+
+The model against flat timing, worst slack by port group in ps, passed within its 5 ps:
+
+=====  ======  =========  =======  =======  ============
+check  corner  group      flat     model    model - flat
+=====  ======  =========  =======  =======  ============
+setup  SS      op_data    183.2    184.1    +0.9
+setup  SS      op_ctrl    186.8    182.4    -4.3
+setup  SS      casc_in    12.6     16.1     +3.5
+setup  SS      ahb_in     12.2     10.3     -1.8
+setup  SS      res_data   447.9    447.4    -0.4
+setup  SS      casc_out   33.9     30.3     -3.6
+setup  SS      ahb_out    97.0     95.6     -1.4
+hold   FF      op_data    26.7     27.6     +0.9
+hold   FF      op_ctrl    27.0     28.1     +1.2
+hold   FF      casc_in    12.3     11.6     -0.7
+hold   FF      ahb_in     47.9     49.0     +1.1
+hold   FF      res_data   52.7     52.6     -0.2
+hold   FF      casc_out   57.3     58.0     +0.7
+hold   FF      ahb_out    70.2     70.1     -0.1
+=====  ======  =========  =======  =======  ============
+
+The hop from ``casc_out`` of one column into ``casc_in`` of the column above, through two
+instances of the model with 30 ps of clock arrival tolerance, closed with +93.9 ps of setup at SS
+and +51.7 ps of hold at FF.
+
+The drop maps at the workload's power and at 1.25 times it (worst points, of 0.63 V)::
+
+    column VDD 4.27 mV 0.68 %   x1.25 5.34 mV 0.85 %   at FILLER_613_162 (9.315, 166.05)
+    column VSS 4.87 mV 0.77 %   x1.25 6.09 mV 0.97 %   at rebuffer3437 (9.18, 29.16)
+    tile   VDD 1.97 mV 0.31 %   x1.25 2.46 mV 0.39 %   at _34745_ (88.695, 2.97)
+    tile   VSS 1.53 mV 0.24 %   x1.25 1.92 mV 0.30 %   at clkbuf_4_11__f_clk (103.464, 40.5)
