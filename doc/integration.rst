@@ -29,8 +29,19 @@ M9 straps (14 VDD, 13 VSS) and the M8 straps (63 VDD, 62 VSS) as pins of the sup
 blocks M1 to M7 only. M8 and M9 hold only power. The column uses no metal above M9 and needs no
 other supply.
 
-The worst static drop under the power-virus workload and the maps per rail are delivered with
-the views (ir/, at the workload's power and at 1.25 times it).
+The maps of static drop under the power-virus workload are delivered with the views (ir/, at the
+workload's power and at 1.25 times it). The worst points in run whole-2, in % of 0.63 V:
+
+==============================  ==========  ==========  ==================
+level, rail                     workload    1.25 times  limit at 1.25 times
+==============================  ==========  ==========  ==================
+column grid from bumps, VDD     0.68 %      0.85 %      3 % with the tile
+column grid from bumps, VSS     0.77 %      0.97 %      3 % with the tile
+tile from its pins, VDD         0.31 %      0.39 %      1.5 %
+tile from its pins, VSS         0.24 %      0.30 %      1.5 %
+==============================  ==========  ==========  ==================
+
+The column's power under the workload is 91.7 mW at SS, each tile 10.17 mW of it.
 
 Pins
 ----
@@ -64,13 +75,14 @@ delay, within 30 ps.
 =======  =======================  ========================  ===============================
 corner   mean at port registers   reference, early to late  reference register
 =======  =======================  ========================  ===============================
-SS       488.4 ps                 455.5 to 521.4 ps         ``u_operand_staging_2`` bit 104
-TT       369.1 ps                 344.4 to 393.8 ps         ``u_operand_staging_1`` bit 44
-FF       301.2 ps                 280.1 to 322.2 ps         ``u_operand_staging_7`` bit 34
+SS       532.0 ps                 496.4 to 567.5 ps         ``u_operand_staging_3`` bit 178
+TT       405.8 ps                 379.6 to 432.0 ps         ``u_operand_staging_4`` ctrl 3
+FF       333.7 ps                 312.5 to 355.0 ps         ``u_operand_staging_3`` bit 16
 =======  =======================  ========================  ===============================
 
-These are from the column's views of run r14, measured from the ``fab_clk`` pin with no
-driving cell on it (mac_column.insertion gives them with each build of the views).
+These are from the column's views of run whole-2, measured from the ``fab_clk`` pin with no
+driving cell on it (mac_column.insertion gives them with each build of the views). Sign-off,
+with a BUFx4 driving ``fab_clk``, measured a mean of 537.1 ps at SS.
 
 Resets
 ------
@@ -88,19 +100,20 @@ Scan
 There are 16 chains, all shifted on ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en``
 at 1, and ``fab_clk`` held low. Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile
 k/2 and then through the top's own flip-flops nearest that tile to ``scan_out[k]``. Every chain
-inverts, and the scan shift simulation of the routed netlists of run r14 gave these lengths:
+inverts, and the scan shift simulation of the routed netlists of run whole-2 gave these lengths:
 
 ======================  =============
 chains                  flip-flops
 ======================  =============
-0                       2,328
-1                       2,284
-2                       2,304
-4                       2,264
-3, 7, 9, 11, 13         2,176 each
-5                       2,177
-6, 8, 10, 14            2,239 each
-12                      2,238
+0                       2,266
+1                       2,286
+2                       2,249
+4, 10, 12               2,261 each
+6                       2,255
+8                       2,256
+14                      2,279
+3, 5, 7, 11, 13         2,176 each
+9                       2,177
 15                      2,185
 ======================  =============
 
@@ -113,7 +126,7 @@ Cascade between columns
 add up to 1,200 ps, more than a period, but inside the column a register sits at each end of
 the hop with only a port buffer before and after it. Timed through two instances of the
 column's Liberty model, with the 30 ps of clock arrival tolerance added to the uncertainty, the
-hop closes by 116.7 ps for setup at SS and 48.6 ps for hold at FF (run r14's views). Blocks of
+hop closes by 93.9 ps for setup at SS and 51.7 ps for hold at FF (run whole-2's views). Blocks of
 the lower column that only pass the chain on to the column above must have ``casc_en`` set.
 
 Views
@@ -128,8 +141,8 @@ routed column.
 
 The Liberty models carry the 5% derate in their setup and hold arcs but not in their delay
 arcs, so a top applies its own derate, which then falls on the delay arcs alone. Timed that
-way, with the reference arrivals above, the model lay within 1.2 ps of flat timing on the
-optimistic side and at most 5.6 ps on the pessimistic side on every port group (run r14).
+way, with the reference arrivals above, the model lay within 3.5 ps of flat timing on the
+optimistic side and at most 4.3 ps on the pessimistic side on every port group (run whole-2).
 
 The delivered SDCs count their budgets through the sign-off helper that they source
 (/opt/signoff/sdc.tcl). An integrator without it replaces ``at_mean_arrival fab_clk`` with

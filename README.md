@@ -11,50 +11,63 @@ gates.
 <img src="doc/figures/mac_column.png" width="160" alt="The routed column, eight tiles from south to north"> <img src="doc/figures/mac_tile.png" width="400" alt="The routed tile">
 
 The routed column (134.46 x 500 um, left) and the routed tile (119.232 x 59.670 um, right),
-metal 2 to 7 for the column and 2 to 6 for the tile.
+metal 2 to 7 for the column and 2 to 6 for the tile, from the GDS of run whole-2 (commit 5e2e357).
 
 ## Status
 
-Closed piecewise, not yet signed off. Both levels gave SIGNOFF PASS on databases built stage by
-stage: the tile `mac_tile` in a whole sign-off run at commit 2b97b5d (run casc350,
-runs/tile_signoff.rst) and the column `mac_column` in a whole run at commit 0619417 (run r14,
-runs/column_signoff.rst), with the project's own checks passing on r14. The design counts as
-signed off only once one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels
-and the own checks pass, and that run has not been made yet. Since r14 the RTL changed in two
-places that reports asked for (the 4:2 compressor's carry, and the coefficient bank depth in a
-package), and the flow now times with sign-off's parasitics and reference registers
-(runs/column_port_reference.rst). The figures below are from the piecewise runs.
+Signed off. One `make signoff` from a clean checkout of commit 5e2e357 (run whole-2,
+runs/signoff_whole.rst) rebuilt both levels from the RTL and gave SIGNOFF PASS for the tile
+`mac_tile` (27 checks passed) and for the column `mac_column` (29 checks passed, the tile's run
+read by its `levels` check), and the project's own checks passed on that build: flat timing of the column in both modes, the clock spread, the scan shift simulation through
+all 16 chains (35,616 flip-flops, every bit out compared), the four-state reset simulation of the
+netlists, the SLVT share, the column's floorplan check and the drop maps.
+Setup and hold are closed in both modes on that same routed database, and the column passes
+with the IR margin. Release 1.0 is this design (see Release below). Nothing stands in
+signoff/pending.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| fabric clock | 850 MHz (1.176 ns), 35 ps setup and 8 ps hold uncertainty, 5% OCV | tile: setup +22.3 ps at SS, hold +5.2 ps at FF; column: setup +7.7 ps at SS, hold +10.2 ps at FF; flat column: setup +3.7 ps, hold +3.5 ps | tile: 2b97b5d, run casc350; column: 0619417, run r14 |
-| scan shift clock | 100 MHz | shift mode closed at both levels | same runs |
-| port budgets | operands 560 ps in, results 470 ps out, AHB-Lite 500 ps each way, cascade 300 and 900 ps | held by the sign-off `sdc` and `slack` checks; worst `casc_in` +7.7 ps, `casc_out` +55.6 ps | 0619417, run r14 |
-| column skew, cascade port registers included | at most 100 ps | 36.9 ps at SS, 31.7 ps at FF (flat, own script) | 0619417, run r14 |
-| tile starting utilization | 54% | 53.8% (core 117.072 x 57.510 um) | 6a67c10, run freeze |
-| channels between tiles | at most 10 um | 1.578 um | 0619417 |
-| SLVT share | at most 32% of cells at each level | tile 0.0%, column 0.0% | own script on the sign-off netlists |
-| static drop within the tile | at most 1.5% at 1.25 times the virus power (0.6% share at its own power) | VDD 0.314%, VSS 0.277% of 0.63 V at 10.25 mW (0.39% at 1.25 times) | 2b97b5d, run casc350 |
-| static drop from the bumps | at most 3% at 1.25 times the virus power (1.8% share for the column grid) | column grid VDD 0.49%, VSS 0.67% at 91.5 mW; with the tile's own drop added, VDD 0.81% and VSS 0.95%, or 1.01% and 1.19% at 1.25 times | 0619417, run r14 |
-| throughput | 64 products of 9x9 and 16 fp32 multiply-adds a cycle | 64 and 16 (virus and fp32 runs) | column bench, run r14 |
-| latency, block 0 | integer at most 9, floating point at most 13; +1 and at most +3 a block | 8 and 10; +1 and +3 | column bench, run latency |
-| size | about 202,000 instances; tile about 24,000 cells, top about 10,000 | 201,526 at all levels; tile 24,203 synthesized; top 7,948 | runs r14 and casc350 |
-| coverage | 90% of lines and branches | 100% of both, at each level | runs r14 and casc350 |
-| mutants | 26 of 30, and 14 of 20 in control logic | tile 30 and 19; column 28 and 18 | runs casc350 and r14 |
+| target | specification | measured (run whole-2, commit 5e2e357) |
+|---|---|---|
+| fabric clock | 850 MHz (1.176 ns), 35 ps setup and 8 ps hold uncertainty, 5% OCV | tile: setup +26.9 ps at SS, hold +8.9 ps at FF; column: setup +12.1 ps at SS (`ahb_hwdata` into the configuration), hold +11.1 ps at FF; flat column: setup +12.1 ps at SS, hold +11.8 ps at FF |
+| scan shift clock | 100 MHz | shift mode closed at both levels: column setup +5,761 ps at SS, hold +11.2 ps at FF |
+| port budgets | operands 560 ps in, results 470 ps out, AHB-Lite 500 ps each way, cascade 300 and 900 ps | held by the sign-off `sdc` and `slack` checks; `casc_in[24]` +25.8 ps at SS |
+| column skew, cascade port registers included | at most 100 ps | sign-off clock skew 57.8 ps, port register skew 41.4 ps at SS; flat clock spread 60.2 ps at SS, 55.3 ps at FF (own script) |
+| tile starting utilization | 54% | 53.8% (core 117.072 x 57.510 um) |
+| outline | tile at most 7,115 um2, column at most 67,231 um2 | tile 119.232 x 59.670 um = 7,114.6 um2; column 134.46 x 500 um = 67,230 um2 |
+| channels between tiles | at most 10 um | 1.578 um |
+| SLVT share | at most 32% of cells at each level | tile 0.0%, column 0.0% (own script on the sign-off netlists) |
+| static drop within the tile | at most 1.5% at 1.25 times the virus power (0.6% share at its own power) | VDD 0.312%, VSS 0.243% of 0.63 V at 10.17 mW (0.39% and 0.30% at 1.25 times) |
+| static drop from the bumps | at most 3% at 1.25 times the virus power (1.8% share for the column grid) | column grid VDD 0.678%, VSS 0.773% at 91.7 mW (0.85% and 0.97% at 1.25 times); with the tile's own drop added at 1.25 times, VDD 1.24% and VSS 1.27% |
+| throughput | 64 products of 9x9 and 16 fp32 multiply-adds a cycle | 64 and 16 (virus and fp32 runs) |
+| latency, block 0 | integer at most 9, floating point at most 13; +1 and at most +3 a block | 8 and 10; +1 and +3 |
+| size | about 202,000 instances; tile about 24,000 cells, top about 10,000 | 202,094 at all levels; tile 24,274 synthesized; top 7,948 |
+| coverage | 90% of lines and branches | 100% of both, at each level |
+| mutants | 26 of 30, and 14 of 20 in control logic | tile 30 and 20; column 28 and 19 |
+
+## Release
+
+Release 1.0 is the design of commit 5e2e357 as signed off in run whole-2, with its records and
+hand-off views; the repository tags it `v1.0`. `make signoff` and then `make views` build the
+hand-off into build/handoff: the column's GDS with the tiles merged, its LEF abstract, Liberty
+models at SS, TT and FF, netlist, SPEF per corner and SDC per mode; the tile's LEF, Liberty,
+netlist and SPEF; the pin order of both levels; and the power-virus drop maps of both levels at
+the workload's power and at 1.25 times it. `make views-check` reads every view back and
+`make views-timing` compares the column's model with flat timing; runs/views.rst gives both.
+doc/integration.rst is the note for the engineer who places the columns.
 
 ## Known weaknesses
 
+- The tile's Liberty model reads the cascade inputs' setup up to 18 ps better than flat timing
+  of the tile's netlist, and the cause was not found. The column's ECO holds those paths to
+  20 ps by the model instead (runs/signoff_whole.rst).
+- The flow's timer reads the column's outputs about 38 ps worse than sign-off, since it takes
+  the reference register's clock early with reconvergence credit where sign-off takes it late,
+  so the ECO sizes `casc_out` buffers that sign-off would pass (runs/column_port_reference.rst).
 - The drop from the bumps at 1.25 times the virus power adds the column grid's worst drop and
   the tile's worst drop, which lie at different places, so it is an upper bound and not one
-  solved figure.
-- Mutants that survive: in the tile, a lost reset of a control delay line in the upper block;
-  in the column, three that only keep a clock gate open more often. The plan lists them.
-- The column bench checks chain values even where blocks along a chain are in different
-  classes, which the specification leaves undefined; a legal RTL change there would fail it.
-- The capture-mode run switches `scan_mode` only with both resets high; a reset held across
-  the switch is not tested.
-- The scan shift simulation checks the length and polarity of every chain but compares only
-  the first 41 to 187 bits shifted out of each.
+  solved figure; the 1.25 times maps scale the solved drop rather than solve again.
+- Mutants that survive in the column: three that only keep a tile clock gate open more often.
+  No port shows them (runs/bench_mutants.rst); they stay listed.
+- The hop between two columns was timed through two column models, not flat.
 
 ## Using the repository
 
@@ -84,5 +97,5 @@ which calls the steps of `make test` one by one and counts them.
 The sign-off command `signoff` (version 1.6d) is a tool that the project needs: only its
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools are
 named, with their versions and the step that each runs, in tools/README.rst. OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus Verilog, KLayout and Python 3
+OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA, Verilator, KLayout and Python 3
 do the rest.
