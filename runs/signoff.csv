@@ -4,18 +4,18 @@ mac_column,bench_fp32_madd_per_cycle,16
 mac_column,bench_latency_float_cycles,10
 mac_column,bench_latency_integer_cycles,8
 mac_column,bench_products_9x9_per_cycle,64
-mac_column,cell_area_um2,2740.98
+mac_column,cell_area_um2,2767.58
 mac_column,core_area_um2,66515.3
 mac_column,die_area_um2,67230
 mac_column,excepted_endpoints,32
 mac_column,exceptions,8
-mac_column,hold_slack_ns,7.5e-05
+mac_column,hold_slack_ns,0.011119
 mac_column,period_ns,1.176
-mac_column,power_mw,91.6227
-mac_column,setup_slack_ns,0.003759
+mac_column,power_mw,91.6832
+mac_column,setup_slack_ns,0.012149
 mac_column,synth_cells,7948
 mac_column,timed_endpoints,20226
-mac_column,wire_length_um,253341
+mac_column,wire_length_um,253825
 mac_tile,bench_cycles,2041
 mac_tile,bench_products_9x9_per_cycle,8
 mac_tile,cell_area_um2,3819.6
