@@ -247,7 +247,16 @@ whole-1     dbda4d3  both PASS; flat FAIL         Reproduced clean-4 figure for 
                                                   (runs/signoff_whole.rst), so own-checks stopped.
 eco-c4      5e2e357  column slack PASS +12.1 /    On clean-4's routed column at 6 threads: cascade
                      +11.1; flat +12.1 / +11.8    inputs held to 20 ps, hold below 3 ps repaired.
-whole-2     5e2e357  see runs/signoff_whole.rst   The whole run of record.
+whole-2     5e2e357  both PASS, own checks PASS   The whole run of record (runs/signoff_whole.rst),
+                                                  02:28 to 03:13 UTC.
+record-c    5e2e357  column PARTIAL, 5 passed     ``--record --only placement,size,routing,power,
+                                                  slack`` on whole-2's build: the column's figures
+                                                  in runs/signoff.csv (385617d).
+release-t   5e2e357  SIGNOFF PASS mac_tile, 27    ``signoff run --release`` on whole-2's build,
+                     passed                       03:08 to 03:15 UTC, its own --out. DRC on 36 of
+                                                  72 windows.
+release-c   5e2e357  SIGNOFF PASS mac_column, 29  The same for the column, 03:25 to 03:46 UTC, record
+                     passed                       against 385617d. DRC on 140 of 700 windows.
 ==========  =======  ===========================  =================================================
 
 Records

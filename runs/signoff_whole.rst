@@ -107,3 +107,15 @@ The project's own checks, all passed on this build::
 On this database the flow's timer and sign-off agree at the ports that the flow's reference was
 fixed for: ``casc_in[24]`` setup at SS +26.2 ps in the flow against +25.8 ps in sign-off, and
 ``ahb_hsel`` hold at FF +54.6 ps against +54.4 ps.
+
+Release runs
+------------
+
+``signoff run -j 8 --release`` on whole-2's build, each level with its own --out, after the
+column's figures of whole-2 had been recorded by a run of their own::
+
+    SIGNOFF PASS mac_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mac_column: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both compared their figures with runs/signoff.csv (record 16 of 16 and 19 of 19). DRC ran, as in
+every run, on a drawn share of the windows (36 of 72 for the tile, 140 of 700 for the column).
