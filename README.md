@@ -18,10 +18,10 @@ metal 2 to 7 for the column and 2 to 6 for the tile, from the GDS of run whole-2
 Signed off. One `make signoff` from a clean checkout of commit 5e2e357 (run whole-2,
 runs/signoff_whole.rst) rebuilt both levels from the RTL and gave SIGNOFF PASS for the tile
 `mac_tile` (27 checks passed) and for the column `mac_column` (29 checks passed, the tile's run
-read by its `levels` check), and the project's own checks passed on that build: flat timing of the column in both modes, the clock spread, the scan shift simulation through
-all 16 chains (35,616 flip-flops, every bit out compared), the four-state reset simulation of the
-netlists, the SLVT share, the column's floorplan check and the drop maps.
-Setup and hold are closed in both modes on that same routed database, and the column passes
+read by its `levels` check), and the project's own checks passed on that build: flat timing
+of the column in both modes, the clock spread, the scan shift simulation through all 16 chains
+(35,616 flip-flops, every bit out compared), the four-state reset simulation of the netlists,
+the SLVT share, the column's floorplan check and the drop maps. Setup and hold are closed in both modes on that same routed database, and the column passes
 with the IR margin. Release 1.0 is this design (see Release below). Nothing stands in
 signoff/pending.
 
@@ -46,7 +46,8 @@ signoff/pending.
 ## Release
 
 Release 1.0 is the design of commit 5e2e357 as signed off in run whole-2, with its records and
-hand-off views; the repository tags it `v1.0`. `make signoff` and then `make views` build the
+hand-off views; the repository tags it `v1.0`. The release bars of the sign-off command
+(`signoff run --release`) passed at both levels on that build. `make signoff` and then `make views` build the
 hand-off into build/handoff: the column's GDS with the tiles merged, its LEF abstract, Liberty
 models at SS, TT and FF, netlist, SPEF per corner and SDC per mode; the tile's LEF, Liberty,
 netlist and SPEF; the pin order of both levels; and the power-virus drop maps of both levels at
