@@ -29,7 +29,7 @@ signoff/pending.
 |---|---|---|
 | fabric clock | 850 MHz (1.176 ns), 35 ps setup and 8 ps hold uncertainty, 5% OCV | tile: setup +26.9 ps at SS, hold +8.9 ps at FF; column: setup +12.1 ps at SS (`ahb_hwdata` into the configuration), hold +11.1 ps at FF; flat column: setup +12.1 ps at SS, hold +11.8 ps at FF |
 | scan shift clock | 100 MHz | shift mode closed at both levels: column setup +5,761 ps at SS, hold +11.2 ps at FF |
-| port budgets | operands 560 ps in, results 470 ps out, AHB-Lite 500 ps each way, cascade 300 and 900 ps | held by the sign-off `sdc` and `slack` checks; `casc_in[24]` +25.8 ps at SS |
+| port budgets | operands 560 ps in, results 470 ps out, AHB-Lite 500 ps each way, cascade 300 and 900 ps | held by the sign-off `sdc` and `slack` checks; worst `casc_in` +15.4 ps (bit 9), `casc_out` +31.4 ps at SS |
 | column skew, cascade port registers included | at most 100 ps | sign-off clock skew 57.8 ps, port register skew 41.4 ps at SS; flat clock spread 60.2 ps at SS, 55.3 ps at FF (own script) |
 | tile starting utilization | 54% | 53.8% (core 117.072 x 57.510 um) |
 | outline | tile at most 7,115 um2, column at most 67,231 um2 | tile 119.232 x 59.670 um = 7,114.6 um2; column 134.46 x 500 um = 67,230 um2 |
