@@ -48,9 +48,17 @@ export POST_PDN_TCL = $(COLUMN_ROOT)/flow/scripts/column_pdn_north.tcl
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(COLUMN_ROOT)/flow/scripts/column_regions.tcl
-export POST_GLOBAL_PLACE_TCL        = $(COLUMN_ROOT)/flow/scripts/column_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL        = $(COLUMN_ROOT)/flow/scripts/global_place_post.tcl
+export SCAN_STITCH_TCL              = $(COLUMN_ROOT)/flow/scripts/column_scan_stitch.tcl
 export PRE_RESIZE_TCL               = $(COLUMN_ROOT)/flow/scripts/column_release_fences.tcl
 export PLACE_DENSITY = 0.60
+
+# Spare pools along the strips and bands, first beside the AHB-Lite slave, the configuration
+# registers and the clock gates' enables, then wherever a cell is still out of reach
+export SPARE_POOLS_TCL = $(COLUMN_ROOT)/flow/scripts/spare_pools.tcl
+export SPARE_REACH     = 40
+export SPARE_BIN       = 2
+export SPARE_CONTROL   = u_config.* u_clock_control.*
 
 # Ports are buffered before the strip fences are drawn
 export DONT_BUFFER_PORTS = 1

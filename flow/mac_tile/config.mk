@@ -46,7 +46,19 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/tile_route_layers.tcl
 
 # Placement; the chains are stitched after the first global placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/tile_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/tile_scan_stitch.tcl
+
+# Spare pools on a 6 by 4 grid, whose cells of 19.5 x 14.4 um put every cell within 16.9 um of a
+# grid point. A pool may move 0.6 um from its point, and its cells lie within 1.6 um of its
+# middle, which keeps the 20 um reach.
+export SPARE_POOLS_TCL = $(FLOW_SCRIPTS)/spare_pools.tcl
+export SPARE_REACH = 20
+export SPARE_BIN = 2
+export SPARE_GRID = 6 4
+export SPARE_SLACK = 0.6
+export SPARE_CONTROL = *.u_control.* *.u_operand.s1_cfg* *.u_operand.s1_coef_select* *.u_operand.s2_shape* \
+  *.u_operand.s2_fmt* *.u_accumulator.* *.u_result.*
 
 # Clock tree of low-threshold buffers. At SS they take the routed insertion delay from 160 to
 # 122 ps with the same skew, and fewer hold buffers.
