@@ -113,7 +113,7 @@ column-eco: column-spef
 
 # Supply sources of the sign-off configuration from the final layout's M9 straps
 column-sources: column-final
-	python3 scripts/bump_sources.py $(COLUMN_RESULTS)/6_final.def --toml signoff/mac_column.toml
+	python3 scripts/bump_sources.py $(COLUMN_RESULTS)/6_final.def --toml signoff/mac_column_common.toml
 
 # Hand-off views of the routed column: one session for each corner, on sign-off's parasitics
 COLUMN_VIEWS    = $(COLUMN_BUILD)/views
