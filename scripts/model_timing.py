@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import gzip
 import os
 import re
 import subprocess
@@ -14,10 +15,13 @@ from flat_timing import liberty_files  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 RESULT = re.compile(r"^MODEL_RESULT (\S+) (\S+) (\S+) (\S+) (\S+)$")
+CONDITION = re.compile(r"^\s*nom_(voltage|temperature)\s*:\s*([-+\d.eE]+)\s*;")
 INPUTS = ("op_data", "op_ctrl", "casc_in", "ahb_in")
 GROUPS = ("op_data", "op_ctrl", "casc_in", "ahb_in", "res_data", "casc_out", "ahb_out")
-SESSIONS = [("flat", "SS", "setup"), ("flat", "FF", "hold"), ("model", "SS", "setup"), ("model", "FF", "hold"),
-            ("hop", "SS", "setup"), ("hop", "FF", "hold")]
+CORNERS = ("SS", "TT", "FF")
+ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
+CHECKS = {"SS": ("setup",), "TT": ("setup", "hold"), "FF": ("hold",)}
+TASKS = ("flat", "model", "hop")
 
 
 def fail(message):
@@ -25,13 +29,61 @@ def fail(message):
     sys.exit(2)
 
 
-def run_session(arguments, task, corner, check):
-    label = f"{task}_{corner}_{check}"
+def library_conditions(path):
+    """Nominal voltage and temperature from the header of a Liberty file."""
+    found = {}
+    opener = gzip.open if path.endswith(".gz") else open
+    try:
+        with opener(path, "rt", errors="replace") as stream:
+            for number, line in enumerate(stream):
+                match = CONDITION.match(line)
+                if match:
+                    found[match.group(1)] = float(match.group(2))
+                if len(found) == 2 or number > 5000 or re.match(r"^\s*cell\s*\(", line):
+                    break
+    except OSError as error:
+        return None, f"cannot read {path}: {error}"
+    if len(found) != 2:
+        return None, f"{path} gives no nom_voltage and nom_temperature ahead of its first cell"
+    return (found["voltage"], found["temperature"]), None
+
+
+def check_conditions(libraries):
+    """The voltage and temperature of each corner's libraries, and the problems found.
+
+    Every library that a corner reads must be at one voltage and temperature, and no two corners at the same.
+    """
+    conditions = {}
+    problems = []
+    for corner, paths in libraries.items():
+        found = {}
+        for path in paths:
+            value, error = library_conditions(path)
+            if error:
+                problems.append(error)
+            else:
+                found.setdefault(value, []).append(os.path.basename(path))
+        if len(found) != 1:
+            listing = "; ".join(f"{voltage:g} V {temperature:g} C in {names[0]} and {len(names) - 1} more"
+                                for (voltage, temperature), names in found.items())
+            problems.append(f"{corner} reads libraries at {len(found)} conditions ({listing})")
+            continue
+        value = next(iter(found))
+        for other, other_value in conditions.items():
+            if other_value == value:
+                problems.append(f"{corner} and {other} read libraries at the same conditions, "
+                                f"{value[0]:g} V and {value[1]:g} C")
+        conditions[corner] = value
+    return conditions, problems
+
+
+def run_session(arguments, task, corner):
+    label = f"{task}_{corner}"
     environment = dict(os.environ)
     environment.update({
         "MODEL_TASK": task,
         "MODEL_CORNER": corner,
-        "MODEL_CHECK": check,
+        "MODEL_CHECKS": " ".join(CHECKS[corner]),
         "MODEL_LIB": arguments.model.format(corner=corner),
         "MODEL_SDC": arguments.sdc,
         "MODEL_WORK": arguments.out,
@@ -54,7 +106,7 @@ def run_session(arguments, task, corner, check):
         "FLAT_REPORT": os.path.join(arguments.out, f"{label}.rpt"),
         "SIGNOFF_MODE": "func",
         "SIGNOFF_CORNER": corner,
-        "SIGNOFF_ROLE": {"SS": "slow", "FF": "fast", "TT": "typical"}[corner],
+        "SIGNOFF_ROLE": ROLES[corner],
     })
     log_name = os.path.join(arguments.out, f"{label}.log")
     command = [arguments.timer, "-no_init", "-no_splash", "-exit", os.path.join(HERE, "model_timing.tcl")]
@@ -77,7 +129,7 @@ def run_session(arguments, task, corner, check):
     for line in lines:
         match = RESULT.match(line)
         if match:
-            results[match.group(4)] = float(match.group(5))
+            results[match.group(3), match.group(4)] = float(match.group(5))
     return label, results, None
 
 
@@ -93,6 +145,31 @@ def read_insertion(path):
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     return insertion
+
+
+def compare_groups(arguments, outcomes, arrival, corner, check, problems):
+    """Table lines of one corner and check; a group where the model reads too well adds a problem."""
+    flat = outcomes[("flat", corner)][1]
+    model = outcomes[("model", corner)][1]
+    lines = []
+    for group in GROUPS:
+        if (check, group) not in flat or (check, group) not in model:
+            side = "model" if (check, group) in flat else "flat"
+            problems.append(f"{check} {corner} {group}: no result from the {side} session")
+            continue
+
+        # The model's clock starts at its pin, while the budgets count from the clock arrival at the
+        # reference register, late for setup and early for hold. Moving the fabric's registers by that
+        # arrival makes setup into the column and hold out of it that much tighter, and the other two
+        # that much looser.
+        inward = group in INPUTS
+        shift = -arrival if inward == (check == "setup") else arrival
+        value = model[check, group] + shift
+        difference = value - flat[check, group]
+        lines.append(f"{check:6} {corner:7} {group:9} {flat[check, group]:8.1f} {value:9.1f} {difference:+10.1f}")
+        if difference > arguments.margin:
+            problems.append(f"{check} {corner} {group}: the model reads {difference:.1f} ps better than flat timing")
+    return lines
 
 
 def main():
@@ -120,7 +197,7 @@ def main():
 
     insertion = read_insertion(arguments.insertion)
     needed = [arguments.top_netlist, arguments.tile_netlist, arguments.sdc]
-    for corner in ("SS", "FF"):
+    for corner in CORNERS:
         if corner not in insertion:
             fail(f"{arguments.insertion} gives no insertion delay for {corner}")
         needed += [arguments.model.format(corner=corner), arguments.top_spef.format(corner=corner),
@@ -128,41 +205,43 @@ def main():
     for path in needed:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
+
+    # A corner's sessions read its own cell libraries and model, and nothing of another corner
+    flavours = arguments.flavours.split(",")
+    libraries = {corner: liberty_files(arguments.liberty_dir, corner, flavours) + [arguments.model.format(corner=corner)]
+                 for corner in CORNERS}
+    conditions, problems = check_conditions(libraries)
+    if problems:
+        fail("; ".join(problems))
     os.makedirs(arguments.out, exist_ok=True)
 
+    sessions = [(task, corner) for task in TASKS for corner in CORNERS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        jobs = {session: pool.submit(run_session, arguments, *session) for session in SESSIONS}
+        jobs = {session: pool.submit(run_session, arguments, *session) for session in sessions}
         outcomes = {session: job.result() for session, job in jobs.items()}
     problems = [f"{label}: cannot run: {error}" for label, _, error in outcomes.values() if error]
     if problems:
         print("\n".join(problems))
         fail(f"{len(problems)} session(s) did not finish; logs in {arguments.out}")
 
-    # The model's clock starts at its pin, while the budgets count from the clock arrival at the
-    # reference register, late for setup and early for hold. Moving the fabric's registers by that
-    # arrival makes setup into the column and hold out of it that much tighter, and the other two
-    # that much looser.
-    lines = ["check  corner  group     flat ps  model ps  model - flat"]
-    for corner, check in (("SS", "setup"), ("FF", "hold")):
-        flat = outcomes[("flat", corner, check)][1]
-        model = outcomes[("model", corner, check)][1]
-        for group in GROUPS:
-            inward = group in INPUTS
-            arrival = insertion[corner][check]
-            shift = -arrival if inward == (check == "setup") else arrival
-            value = model[group] + shift
-            difference = value - flat[group]
-            lines.append(f"{check:6} {corner:7} {group:9} {flat[group]:8.1f} {value:9.1f} {difference:+10.1f}")
-            if difference > arguments.margin:
-                problems.append(f"{check} {corner} {group}: the model reads {difference:.1f} ps better than flat timing")
+    lines = [f"libraries at {corner}: {conditions[corner][0]:g} V, {conditions[corner][1]:g} C "
+             f"({len(libraries[corner])} files)" for corner in CORNERS]
+    lines += ["", "check  corner  group     flat ps  model ps  model - flat"]
+    for corner in CORNERS:
+        for check in CHECKS[corner]:
+            lines += compare_groups(arguments, outcomes, insertion[corner][check], corner, check, problems)
 
     lines.append("")
     lines.append(f"cascade hop between two abutted columns, {arguments.tolerance:g} ps of clock arrival tolerance")
-    for corner, check in (("SS", "setup"), ("FF", "hold")):
-        slack = outcomes[("hop", corner, check)][1]["casc_hop"]
-        lines.append(f"{check:6} {corner:7} slack {slack:8.1f} ps")
-        if slack < 0:
-            problems.append(f"cascade hop {check} at {corner}: slack {slack:.1f} ps")
+    for corner in CORNERS:
+        for check in CHECKS[corner]:
+            slack = outcomes[("hop", corner)][1].get((check, "casc_hop"))
+            if slack is None:
+                problems.append(f"cascade hop {check} at {corner}: no result")
+                continue
+            lines.append(f"{check:6} {corner:7} slack {slack:8.1f} ps")
+            if slack < 0:
+                problems.append(f"cascade hop {check} at {corner}: slack {slack:.1f} ps")
 
     summary = "\n".join(lines + problems) + "\n"
     with open(os.path.join(arguments.out, "summary.txt"), "w") as stream:

@@ -32,29 +32,36 @@ proc worst {side args} {
   return [sta::time_sta_ui $slack]
 }
 
-proc report_groups {task corner check side} {
-  foreach {name direction pattern} $::groups {
-    set ports [get_ports -quiet $pattern]
-    if {[llength $ports] == 0} {
-      stop "no ports for $name"
+proc report_groups {task corner checks} {
+  foreach check $checks {
+    set side [dict get {setup max hold min} $check]
+    foreach {name direction pattern} $::groups {
+      set ports [get_ports -quiet $pattern]
+      if {[llength $ports] == 0} {
+        stop "no ports for $name"
+      }
+      set slack [worst $side [expr {$direction eq "in" ? "-from" : "-to"}] $ports]
+      if {$slack eq ""} {
+        stop "no constrained $check path for $name"
+      }
+      puts [format "MODEL_RESULT %s %s %s %s %.2f" $task $corner $check $name $slack]
     }
-    set slack [worst $side [expr {$direction eq "in" ? "-from" : "-to"}] $ports]
-    if {$slack eq ""} {
-      stop "no constrained $check path for $name"
-    }
-    puts [format "MODEL_RESULT %s %s %s %s %.2f" $task $corner $check $name $slack]
   }
 }
 
 set task $::env(MODEL_TASK)
 set corner $::env(MODEL_CORNER)
-set check $::env(MODEL_CHECK)
-set side [dict get {setup max hold min} $check]
+set checks $::env(MODEL_CHECKS)
+foreach check $checks {
+  if {$check ni {setup hold}} {
+    stop "unknown check $check"
+  }
+}
 
 # Flat: the column with its tiles and parasitics, as the own checks load it
 if {$task eq "flat"} {
   source [file join [file dirname [info script]] flat_load.tcl]
-  report_groups $task $corner $check $side
+  report_groups $task $corner $checks
   puts "FLAT_DONE"
   exit
 }
@@ -119,7 +126,7 @@ if {$task eq "model"} {
   rename set_driving_cell {}
   rename model_set_driving_cell set_driving_cell
   set_propagated_clock [all_clocks]
-  report_groups $task $corner $check $side
+  report_groups $task $corner $checks
   puts "FLAT_DONE"
   exit
 }
@@ -151,12 +158,15 @@ if {$task eq "hop"} {
   set_propagated_clock [all_clocks]
   set_timing_derate -early [expr {1.0 - $::env(HOP_DERATE)}]
   set_timing_derate -late [expr {1.0 + $::env(HOP_DERATE)}]
-  set slack [worst $side -through [get_nets cascade*]]
-  if {$slack eq ""} {
-    stop "no $check path from casc_out to casc_in"
+  foreach check $checks {
+    set side [dict get {setup max hold min} $check]
+    set slack [worst $side -through [get_nets cascade*]]
+    if {$slack eq ""} {
+      stop "no $check path from casc_out to casc_in"
+    }
+    report_checks -path_delay $side -through [get_nets cascade*] -digits 1 > $::env(MODEL_WORK)/hop_${corner}_$check.rpt
+    puts [format "MODEL_RESULT hop %s %s casc_hop %.2f" $corner $check $slack]
   }
-  report_checks -path_delay $side -through [get_nets cascade*] -digits 1 > $::env(MODEL_WORK)/hop_$corner.rpt
-  puts [format "MODEL_RESULT hop %s %s casc_hop %.2f" $corner $check $slack]
   puts "FLAT_DONE"
   exit
 }

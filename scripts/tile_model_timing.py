@@ -11,6 +11,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flat_timing import liberty_files  # noqa: E402
+from model_timing import CORNERS, ROLES, check_conditions  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 PORT = re.compile(r"^MODEL_PORT (\S+) (input|output) (\S+) (\S+)$")
@@ -30,7 +31,7 @@ GROUPS = [
     ("scan_in", "shift", ("scan_in",)),
     ("scan_out", "shift", ("scan_out",)),
 ]
-CHECKS = (("SS", "setup"), ("SS", "hold"), ("FF", "setup"), ("FF", "hold"))
+CHECKS = tuple((corner, check) for corner in CORNERS for check in ("setup", "hold"))
 
 
 def fail(message):
@@ -75,7 +76,7 @@ def run_session(arguments, task, corner, mode):
         "TILE_SPEF": arguments.spef.format(corner=corner),
         "SIGNOFF_MODE": mode,
         "SIGNOFF_CORNER": corner,
-        "SIGNOFF_ROLE": {"SS": "slow", "FF": "fast"}[corner],
+        "SIGNOFF_ROLE": ROLES[corner],
     })
     script = os.path.join(HERE, "tile_model_timing.tcl")
     lines, error = run_timer(arguments, label, environment, script)
@@ -126,14 +127,22 @@ def main():
         if mode not in arguments.sdc:
             fail(f"no constraints given for mode {mode}")
     needed = [arguments.netlist] + [arguments.sdc[mode] for mode in modes]
-    for corner in ("SS", "FF"):
+    for corner in CORNERS:
         needed += [arguments.model.format(corner=corner), arguments.spef.format(corner=corner)]
     for path in needed:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
+
+    # A corner's sessions read its own cell libraries and model, and nothing of another corner
+    flavours = arguments.flavours.split(",")
+    libraries = {corner: liberty_files(arguments.liberty_dir, corner, flavours) + [arguments.model.format(corner=corner)]
+                 for corner in CORNERS}
+    conditions, problems = check_conditions(libraries)
+    if problems:
+        fail("; ".join(problems))
     os.makedirs(arguments.out, exist_ok=True)
 
-    sessions = [(task, corner, mode) for corner in ("SS", "FF") for mode in modes for task in ("flat", "model")]
+    sessions = [(task, corner, mode) for corner in CORNERS for mode in modes for task in ("flat", "model")]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         jobs = {session: pool.submit(run_session, arguments, *session) for session in sessions}
         outcomes = {session: job.result() for session, job in jobs.items()}
@@ -142,17 +151,20 @@ def main():
         print("\n".join(problems))
         fail(f"{len(problems)} session(s) did not finish; logs in {arguments.out}")
 
+    lines = [f"libraries at {corner}: {conditions[corner][0]:g} V, {conditions[corner][1]:g} C "
+             f"({len(libraries[corner])} files)" for corner in CORNERS]
+
     # Flat timing's budgets count from the clock arrival at a register inside the tile, and the
     # wrapper's from the arrival at the model's clock pin, late for setup and early for hold.
     # Moving the outside registers later by the difference makes setup into the tile and hold out
     # of it that much tighter, and the other two that much looser.
-    lines = ["worst slack of each group, and the port whose slack differs most (positive: the model reads better)",
+    lines += ["", "worst slack of each group, and the port whose slack differs most (positive: the model reads better)",
              f"{'group':9} {'mode':5} {'corner':6} {'check':5} {'ports':>5} {'flat ps':>8} {'model ps':>8} "
              f"{'model - flat':>18}  verdict"]
     verdicts = []
     ungrouped = []
     for mode in modes:
-        for corner in ("SS", "FF"):
+        for corner in CORNERS:
             for port, values in sorted(outcomes[("flat", corner, mode)][1]["ports"].items()):
                 timed = values["setup"] is not None or values["hold"] is not None
                 if timed and group_of(port)[0] is None:
@@ -205,7 +217,7 @@ def main():
             if len(misses) > 3:
                 problems.append(f"{name} {corner} {check}: and {len(misses) - 3} more ports")
 
-    for corner in ("SS", "FF"):
+    for corner in CORNERS:
         for mode in modes:
             for task in ("flat", "model"):
                 reference = outcomes[(task, corner, mode)][1]["reference"]
