@@ -7,7 +7,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/equiv.mk
 include tools/column.mk
+include tools/eco.mk
 include tests/cases/own_checks.mk
+include tests/cases/spare_checks.mk
+include tests/cases/eco_checks.mk
 include tests/cases/flow_checks.mk
 
 SIGNOFF ?= signoff
@@ -31,7 +34,8 @@ run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(
         picture clean
 
 TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-scan-hold case-scan-negedge case-slvt case-ir-maps case-hold-buffers \
-  case-read-views bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check tile-equiv early-tile early-column
+  eco-check-cases case-read-views bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check case-spare-cells case-eco-patch-reach \
+  tile-equiv early-tile early-column
 
 test: $(TEST_STEPS)
 	@echo "make test: every step passed"
@@ -71,6 +75,7 @@ tile-floorplan-check: tile-placed-def
 
 tile-equiv: tile-placed-def
 flow-check-cases: tile-placed-def
+spare-cell-cases: tile-placed-def
 
 picture:
 	python3 scripts/layout_picture.py $(TILE_RESULTS)/6_final.gds doc/figures/mac_tile.png
@@ -107,6 +112,32 @@ own-checks:
 	python3 scripts/ir_maps.py $(TILE_OUT)/ir --out build/own_checks/ir_tile
 	python3 scripts/hold_buffers.py --netlist $(COLUMN_OUT)/layout/final.v --power $(COLUMN_OUT)/power/instances.tsv \
 	  --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) --inputs build/own_checks/hold_buffers.tsv
+	$(MAKE) spare-cells
+
+# Metal-only trial changes on the release databases, each judged by its own sign-off variant with
+# frozen against the release. They are records, not releases. A tile change is taken through the
+# column too, with the changed tile's GDS and views and its own run.
+TILE_TRIAL = eco/tile_accumulator_enable.eco
+COLUMN_TRIALS = eco/column_ahb_decode.eco eco/column_config_cone.eco
+trial_name = $(basename $(notdir $(1)))
+
+.PHONY: eco-trials eco-trial-tile eco-trial-column
+eco-trials: eco-trial-tile eco-trial-column
+
+eco-trial-tile:
+	$(MAKE) tile-metal-eco ECO=$(TILE_TRIAL)
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_tile_eco.toml -D eco=$(call trial_name,$(TILE_TRIAL)) \
+	  --out build/signoff/mac_tile_$(call trial_name,$(TILE_TRIAL))
+	$(MAKE) tile-eco-views column-with-tile-eco ECO=$(TILE_TRIAL)
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column_eco.toml -D change=$(call trial_name,$(TILE_TRIAL)) \
+	  -D tile_change=$(call trial_name,$(TILE_TRIAL)) -D tile_views=build/mac_tile/views_$(call trial_name,$(TILE_TRIAL)) \
+	  -D tile_report=build/signoff/mac_tile_$(call trial_name,$(TILE_TRIAL))/report.json \
+	  --out build/signoff/mac_column_$(call trial_name,$(TILE_TRIAL))
+
+eco-trial-column:
+	$(foreach trial,$(COLUMN_TRIALS),$(MAKE) column-metal-eco ECO=$(trial) && \
+	  $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column_eco.toml -D change=$(call trial_name,$(trial)) \
+	  --out build/signoff/mac_column_$(call trial_name,$(trial)) &&) true
 
 clean:
 	rm -rf build/ci build/mac_tile build/mac_column build/signoff build/own_checks
@@ -182,7 +213,7 @@ case-model-timing:
 # A tile model whose casc_in setup reads 20 ps better than it is
 case-tile-model-timing:
 	mkdir -p $(CASE_LOG)/tile_model
-	for corner in SS FF; do python3 tests/cases/views/early_casc_in.py $(HANDOFF)/mac_tile_$$corner.lib \
+	for corner in SS TT FF; do python3 tests/cases/views/early_casc_in.py $(HANDOFF)/mac_tile_$$corner.lib \
 	  $(CASE_LOG)/tile_model/mac_tile_$$corner.lib || exit 1; done
 	$(call expect_failure,$@,python3 scripts/tile_model_timing.py --model '$(CASE_LOG)/tile_model/mac_tile_{corner}.lib' \
 	  $(TILE_MODEL_INPUTS) --jobs 2 --out $(CASE_LOG)/tile_model_timing,tile_model_timing: casc_in: FAIL .SS setup)
