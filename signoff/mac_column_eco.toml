@@ -25,6 +25,6 @@ lib = { slow = "$tile_views/mac_tile_SS.lib", typical = "$tile_views/mac_tile_TT
 report = "$tile_report"
 
 [frozen]
-start = "$release/6_final.odb"
+start = "$release/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a change after the masks may touch the routing layers only"

@@ -12,6 +12,6 @@ def = "build/mac_tile/flow/results/asap7/mac_tile/$eco/6_final.def"
 gds = "build/mac_tile/flow/results/asap7/mac_tile/$eco/6_final.gds"
 
 [frozen]
-start = "$release/6_final.odb"
+start = "$release/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a change after the masks may touch the routing layers only"
