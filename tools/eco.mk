@@ -63,7 +63,7 @@ column-metal-eco: eco-name
 # The release column with a changed tile: its own layout, merged with the changed tile's GDS
 COLUMN_TILE_ECO_RESULTS = $(COLUMN_BUILD)/orfs/results/asap7/mac_column/$(ECO_NAME)
 column-with-tile-eco: eco-name
-	mkdir -p $(COLUMN_TILE_ECO_RESULTS)
+	mkdir -p $(COLUMN_TILE_ECO_RESULTS) $(COLUMN_BUILD)/orfs/logs/asap7/mac_column/$(ECO_NAME)
 	cp -p $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc,\
 	  $(COLUMN_ECO_RESULTS)/$(file)) $(COLUMN_TILE_ECO_RESULTS)/
 	$(subst FLOW_VARIANT=$(or $(COLUMN_VARIANT),base),FLOW_VARIANT=$(ECO_NAME),$(COLUMN_ORFS)) \
