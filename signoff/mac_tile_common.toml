@@ -61,3 +61,14 @@ reason = "the scan flops are swapped in and the two chains stitched by location 
 what = "unread_input"
 names = ["op_ctrl[7]", "op_ctrl[15]"]
 reason = "bit 7 of each block's per-cycle controls is ignored, as the interface specification states"
+
+# Release 1.2 targets that sign-off measures. Release 1.1 (run whole-4) drew 10.17 mW under the
+# virus, 1.31 mW of it in the clock group; the tile's 24 spare pools add their own power, which
+# the spare count sums from the power table (about 0.02 mW), and nothing else may rise.
+[[goal]]
+figure = "power_mw"
+max = 10.19
+
+[[goal]]
+figure = "clock_power_mw"
+max = 1.33
