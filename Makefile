@@ -36,7 +36,7 @@ run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(
         picture clean
 
 TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-scan-hold case-scan-negedge case-slvt case-ir-maps case-hold-buffers \
-  eco-check-cases eco-cone-cases case-read-views bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check case-spare-cells case-eco-patch-reach \
+  eco-check-cases eco-cone-cases case-read-views bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check case-spare-cells case-spare-cells-faults case-eco-patch-reach \
   tile-equiv early-tile early-column
 
 test: $(TEST_STEPS)
