@@ -9,8 +9,9 @@ ECO_CONE_DEPTH ?= 4
 ECO_CONE_WORK ?= build/eco_cone/$(ECO_CONE_NAME)
 ECO_CONE_PATCH ?= eco/$(ECO_CONE_NAME).eco
 
-# Only two or three pools lie within reach of the configuration registers
-ECO_CONE_LIMITS ?= --max-gates 6 --max-per-master 2
+# Only one pool (spare_00, in the south band) lies within reach of the configuration registers, and it
+# holds one cell of each type
+ECO_CONE_LIMITS ?= --max-gates 6 --max-per-master 1
 
 .PHONY: eco-cone
 
