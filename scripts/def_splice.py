@@ -256,12 +256,21 @@ def splice(arguments):
             problems.append(f"{name}: not in the patched DEF")
             continue
         if name not in routed_nets:
+            # The router's session writes no net that the change left without a connection
+            if not Net(patched_nets[name]).connections:
+                print(f"splice: {name} keeps no wire (no connection left)")
+                continue
             problems.append(f"{name}: not in the routed DEF")
             continue
         old_entry = patched_nets[name]
         new_entry = routed_nets[name]
         new = Net(new_entry)
         if not new.routed:
+            # A net that the change emptied or left with its driver alone keeps no wire; the
+            # router's session refuses one that still has a load without a driver
+            if len(new.connections) < 2 and sorted(Net(old_entry).connections) == sorted(new.connections):
+                print(f"splice: {name} keeps no wire ({len(new.connections)} connections)")
+                continue
             problems.append(f"{name}: no routing in the routed DEF")
             continue
         if sorted(Net(old_entry).connections) != sorted(new.connections):

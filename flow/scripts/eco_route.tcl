@@ -229,6 +229,7 @@ set start [clock seconds]
 
 # Changed nets
 set changed {}
+set emptied {}
 set problems {}
 set channel [open $::env(ECO_NETS)]
 foreach line [split [read $channel] "\n"] {
@@ -246,7 +247,20 @@ foreach line [split [read $channel] "\n"] {
   } elseif {[$net getWire] ne "NULL"} {
     lappend problems "$name: still has wiring in the patched DEF"
   } elseif {[$net getITermCount] + [$net getBTermCount] < 2} {
-    lappend problems "$name: fewer than two terminals"
+    # A net that the change emptied, or left with its driver alone, keeps no wire. A load left
+    # without a driver is an error of the patch.
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+    }
+    if {$loads} {
+      lappend problems "$name: a load with nothing to drive it"
+    } else {
+      lappend emptied $name
+    }
   } else {
     dict set changed $name $net
   }
@@ -258,7 +272,10 @@ if {[llength $problems] > 0} {
 if {[dict size $changed] == 0} {
   error "eco_route: $::env(ECO_NETS) names no net"
 }
-puts "eco_route: [dict size $changed] changed nets"
+puts "eco_route: [dict size $changed] changed nets to route"
+foreach name $emptied {
+  puts "eco_route: $name keeps no wire: the change left it no load"
+}
 
 # Global routing of the changed nets alone, while every other net still has its regular wires.
 # OpenROAD's global router takes special wires as blockages on supply nets only, so after the
