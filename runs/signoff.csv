@@ -4,29 +4,29 @@ mac_column,bench_fp32_madd_per_cycle,16
 mac_column,bench_latency_float_cycles,10
 mac_column,bench_latency_integer_cycles,8
 mac_column,bench_products_9x9_per_cycle,64
-mac_column,cell_area_um2,2276.83
+mac_column,cell_area_um2,2272.03
 mac_column,core_area_um2,66515.3
 mac_column,die_area_um2,67230
 mac_column,excepted_endpoints,32
 mac_column,exceptions,8
-mac_column,hold_slack_ns,0.003098
+mac_column,hold_slack_ns,0.006656
 mac_column,period_ns,1.176
-mac_column,power_mw,90.3805
-mac_column,setup_slack_ns,0.002848
+mac_column,power_mw,89.3252
+mac_column,setup_slack_ns,0.00655
 mac_column,synth_cells,7948
 mac_column,timed_endpoints,20226
-mac_column,wire_length_um,247694
+mac_column,wire_length_um,165290
 mac_tile,bench_cycles,2041
 mac_tile,bench_products_9x9_per_cycle,8
-mac_tile,cell_area_um2,3797.14
+mac_tile,cell_area_um2,3839.54
 mac_tile,core_area_um2,6732.81
 mac_tile,die_area_um2,7114.57
 mac_tile,excepted_endpoints,0
 mac_tile,exceptions,2
-mac_tile,hold_slack_ns,0.005119
+mac_tile,hold_slack_ns,0.009608
 mac_tile,period_ns,1.176
-mac_tile,power_mw,10.1696
-mac_tile,setup_slack_ns,0.022459
+mac_tile,power_mw,10.1361
+mac_tile,setup_slack_ns,0.017682
 mac_tile,synth_cells,24274
 mac_tile,timed_endpoints,16676
-mac_tile,wire_length_um,126048
+mac_tile,wire_length_um,128518
