@@ -447,6 +447,20 @@ def report_failure(command, problems):
         print(f"{command}: FAIL {problem}")
 
 
+def timed(arguments):
+    """The changed nets that a path can run through in a DEF: those that it holds with a driver
+    and a load, less the pools' tie nets."""
+    nets = Def(arguments.def_file).by_name("NETS")
+    names = read_net_list(arguments.nets)
+    kept = [name for name in names
+            if name in nets and len(Net(nets[name]).connections) >= 2
+            and not re.match(r"spare_\d+_tie_(hi|lo)$", name)]
+    for name in kept:
+        print(name)
+    print(f"timed: {len(kept)} of {len(names)} changed nets in {arguments.def_file}", file=sys.stderr)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -459,10 +473,15 @@ def main():
     compare_parser.add_argument("release", help="DEF of the release")
     compare_parser.add_argument("final", help="DEF after the ECO")
     compare_parser.add_argument("nets", help="changed nets, one a line")
+    timed_parser = commands.add_parser("timed", help="print the changed nets that a path can run through")
+    timed_parser.add_argument("def_file", metavar="def", help="DEF of the release or of the change")
+    timed_parser.add_argument("nets", help="changed nets, one a line")
     arguments = parser.parse_args()
     try:
         if arguments.command == "splice":
             return splice(arguments)
+        if arguments.command == "timed":
+            return timed(arguments)
         return compare(arguments)
     except (DefError, OSError) as error:
         print(f"{arguments.command}: FAIL {error}")

@@ -11,6 +11,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 RESULT = re.compile(r"^FLAT_RESULT (\S+) (\S+) (\S+) worst (\S+) total (\S+) violators (\d+) unit (\S+)$")
+THROUGH = re.compile(r"^THROUGH_RESULT (\S+) (\S+) (\S+) (\S+) (\S+)(?: (\S+) (\S+))?$")
 SKEW = re.compile(r"^SKEW_RESULT (\S+) (\S+) registers (\d+) min (\S+) (\S+) max (\S+) (\S+) spread (\S+) "
                   r"early_spread (\S+) cascade (\d+) (\S+) (\S+)$")
 
@@ -47,13 +48,14 @@ def run_session(arguments, mode, corner, checks, sdc):
         "FLAT_MODE": mode,
         "FLAT_CORNER": corner,
         "FLAT_CHECKS": " ".join(checks),
+        "FLAT_NETS": " ".join(arguments.net_names),
         "FLAT_REPORT": os.path.join(arguments.out, f"{label}.{arguments.task}.rpt"),
         "SIGNOFF_MODE": mode,
         "SIGNOFF_CORNER": corner,
         "SIGNOFF_ROLE": {"SS": "slow", "FF": "fast", "TT": "typical"}.get(corner, corner),
     })
     log_name = os.path.join(arguments.out, f"{label}.{arguments.task}.log")
-    script = {"timing": "flat_timing.tcl", "skew": "clock_skew.tcl"}[arguments.task]
+    script = {"timing": "flat_timing.tcl", "skew": "clock_skew.tcl", "through": "flat_through.tcl"}[arguments.task]
     command = [arguments.timer, "-no_init", "-no_splash", "-exit", os.path.join(HERE, script)]
     try:
         with open(log_name, "w") as log:
@@ -74,12 +76,16 @@ def run_session(arguments, mode, corner, checks, sdc):
         return label, None, f"the timer stopped with code {code} before the end (see {log_name})"
     results = []
     for line in lines:
-        match = (SKEW if arguments.task == "skew" else RESULT).match(line)
+        match = {"skew": SKEW, "timing": RESULT, "through": THROUGH}[arguments.task].match(line)
         if match:
             results.append(match.groups())
     if arguments.task == "skew":
         if len(results) != 1:
             return label, None, f"expected one skew result, read {len(results)} (see {log_name})"
+        return label, results, None
+    if arguments.task == "through":
+        if len(results) != len(checks) * len(arguments.net_names):
+            return label, None, f"expected {len(checks) * len(arguments.net_names)} results, read {len(results)} (see {log_name})"
         return label, results, None
     if sorted(result[2] for result in results) != sorted(checks):
         return label, None, f"expected results for {checks}, read {len(results)} (see {log_name})"
@@ -96,7 +102,9 @@ def main():
     parser.add_argument("--top-spef", required=True, help="path, with {corner} for the corner name")
     parser.add_argument("--tile-spef", required=True, help="path, with {corner} for the corner name")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
-    parser.add_argument("--task", choices=["timing", "skew"], default="timing")
+    parser.add_argument("--task", choices=["timing", "skew", "through"], default="timing")
+    parser.add_argument("--nets", help="through: a file of net names, one a line")
+    parser.add_argument("--instances", default="", help="through: hierarchical prefixes for the nets, such as u_tile_0")
     parser.add_argument("--runs", help="MODE:CORNER:CHECKS ..., default by task")
     parser.add_argument("--skew-limit", type=float, default=100.0, help="largest spread of clock arrival, ps")
     parser.add_argument("--liberty-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"))
@@ -115,7 +123,17 @@ def main():
         sdc[mode] = path
     if arguments.runs is None:
         arguments.runs = {"timing": "func:SS:setup,hold func:FF:hold shift:SS:setup,hold shift:FF:hold",
-                          "skew": "func:SS:arrival func:FF:arrival"}[arguments.task]
+                          "skew": "func:SS:arrival func:FF:arrival",
+                          "through": "func:SS:setup func:FF:hold"}[arguments.task]
+    arguments.net_names = []
+    if arguments.task == "through":
+        if not arguments.nets or not os.path.isfile(arguments.nets):
+            fail(f"--nets: missing file {arguments.nets}")
+        names = [line.strip() for line in open(arguments.nets) if line.strip()]
+        if not names:
+            fail(f"{arguments.nets} names no net")
+        prefixes = arguments.instances.split()
+        arguments.net_names = [f"{prefix}/{name}" for prefix in prefixes for name in names] if prefixes else names
     runs = []
     for entry in arguments.runs.split():
         try:
@@ -140,6 +158,8 @@ def main():
 
     if arguments.task == "skew":
         lines = ["mode   corner  registers  earliest    latest      spread  early spread  cascade registers"]
+    elif arguments.task == "through":
+        lines = ["mode   corner  check  slack      net, startpoint -> endpoint"]
     else:
         lines = ["mode   corner  check  worst slack  total negative  violating endpoints"]
     problems = []
@@ -155,6 +175,15 @@ def main():
             for name, value in (("spread", spread), ("early spread", early)):
                 if float(value) > arguments.skew_limit:
                     problems.append(f"{mode} {corner}: clock {name} {float(value):.1f} ps is above {arguments.skew_limit:g} ps")
+            continue
+        if arguments.task == "through":
+            for mode, corner, check, net, slack, start, end in results:
+                if slack == "none":
+                    lines.append(f"{mode:6} {corner:7} {check:6} {'no path':>9}  {net}")
+                    continue
+                lines.append(f"{mode:6} {corner:7} {check:6} {float(slack):7.1f}    {net}, {start} -> {end}")
+                if float(slack) < 0:
+                    problems.append(f"{mode} {corner} {check} through {net}: slack {float(slack):.1f}")
             continue
         for mode, corner, check, worst, total, violators, unit in results:
             lines.append(f"{mode:6} {corner:7} {check:6} {float(worst):8.1f} {unit:3} {float(total):10.1f} {unit:3}  {int(violators):8d}")
