@@ -200,3 +200,81 @@ that would fail, what release 1.1 does about it, and the run or test that covers
      - The integration notes and the README give the new insertion and reference register per
        corner as a change from release 1.0.
      - doc/integration.rst; ``make views-timing`` against the new reference
+
+Release 1.2 review
+------------------
+
+The plan's section on release 1.2 (spare cells and a metal-only change) was reviewed before the
+work on it, from the requirements, the plan, the sign-off command's help on ``frozen``,
+equivalence and ECOs, the flow settings, the scan, clock and ECO scripts, the floorplan check,
+the ASAP7 Liberty of the spare types and the release 1.1 records; the review ran no flow. Each
+row gives the case that would fail, what release 1.2 does about it, and the run or test that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Plain spare flops (DFFHQNx1) made after global placement are flops outside scan, which
+       the tile's floorplan check counts and fails; a scan flop left off the chains fails the
+       chain check instead, and a change that needs state would leave a flop outside full
+       scan.
+     - high
+     - The spare flop is the design's scan flop (SDFHx1), its scan enable on ``scan_en`` and
+       its D tied low, made before scan stitching and stitched by location with the other
+       flops; a change that uses it rewires only D and Q.
+     - the floorplan check on the placed tile (``make tile-floorplan-check``, in ``make test``);
+       the 16-chain scan shift simulation of the own checks, which counts every chain bit;
+       ``scripts/spare_cells.py``, which fails on a spare flop off the chains
+       (``make case-spare-cells``)
+   * - S2
+     - A spare flop with a tied clock pin is an unclocked register, which the placement checks
+       and sign-off's ``constrained`` fail; clocked, each flop draws power under the virus.
+     - medium
+     - Each spare flop is clocked from the clock net of its nearest functional register. The
+       column's power target is release 1.1's 90.38 mW plus the spares' own power from the
+       power report.
+     - sign-off ``constrained`` and ``power`` at both levels; the spare power that
+       ``scripts/spare_cells.py`` sums from the power report, and the power goal in each
+       level's sign-off configuration
+   * - S3
+     - A cone resynthesized against the whole library uses types that no pool holds (an AND3
+       or an OA21, say), and a new cell breaks ``frozen`` base_layers.
+     - medium
+     - The cone is resynthesized against a library reduced to the pool's combinational
+       types, proved equal to the cone it replaces, and the ECO stage fails with a list when a
+       type has no free spare within reach.
+     - the trial of a resynthesized cone in the top (runs/release_1_2.rst); ``make
+       eco-cone-cases`` (a foreign type, too many gates of a type, a swapped gate) and ``make
+       case-eco-patch-reach`` (no spare within reach), both in ``make test``
+   * - S4
+     - A tile change judged at the tile alone: the column's sign-off reads the release tile's
+       GDS and timing views, so a change that moves a port's timing (``casc_in`` closes by
+       2.8 ps in the column) is never seen at the top.
+     - medium
+     - A tile change is accepted only when a column variant that reads the changed tile's GDS
+       and views passes too, with ``frozen`` against the release column and ``levels`` on the
+       tile's variant run.
+     - the column variant run of the tile trial (runs/release_1_2.rst)
+   * - S5
+     - The router moves neighbours and clock trunks whatever their wire type, and ``frozen``
+       does not compare wires; the top trial's net lies beside the clock mux and the trunk's
+       start, where setup and hold close by about 3 ps.
+     - medium
+     - The ECO stage holds every other net as special wiring in a session of its own, routes
+       only the changed nets and splices their wiring into the patched DEF; a comparison with
+       the release DEF fails unless the nets whose wiring differs are exactly the patch's
+       changed nets.
+     - ``scripts/def_splice.py compare`` in every ECO stage run (``nets rerouted`` in
+       runs/release_1_2.rst) and its cases (``make eco-check-cases``, in ``make test``)
+
+Also raised with it: a pool with every type and the LVT copies holds 19 cells, not 16; the ECO
+stage must clear a spare's dont_touch before it reconnects it (it does); and runs/signoff.csv is
+to be renewed before the whole run, since the top's cell area moves by more than the record's
+2%.

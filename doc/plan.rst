@@ -204,6 +204,92 @@ tile's scan inputs stay on the column's scan input ports as in the RTL and the e
 the tile's pins holds without an exception. ASAP7's scan flop has only an inverted output, so
 a chain inverts its data at every flop, which the shift simulation accounts for.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, so that a change of
+function after the masks can be made in the metal layers alone.
+
+What a metal-only change may touch: wires and vias on the routing layers (M1 to M6 in the tile,
+M1 to M7 in the column) and the connections of cells that are already placed, a spare's tie
+connections included. It may not add, remove, move, resize or swap a cell (fill, tap and decap
+cells included), change a pin, or touch M8 and M9. A cell that a change leaves dead stays in
+place with its output open. Sign-off's ``frozen`` check with ``keep = ["base_layers", "pins",
+"pin_order", "outline"]`` against the release database is the acceptance test of every such
+change; it does not compare wires, so the ECO stage holds every wire that a change does not
+need itself (below).
+
+Mix. A pool holds 19 cells in four rows of about 2 um, so that it fits the top's narrowest
+strip. Each type is there for a kind of late change:
+
+==========================================  ===================================================
+cells                                       for
+==========================================  ===================================================
+NAND2, NOR2 (RVT and LVT)                   decode and enable terms
+AOI21, OAI21, AOI22, OAI22                  a term added to or taken from an enable or decode
+AO22                                        a selection between two sources
+XOR2, XNOR2                                 a comparison or an inverted sense
+INVx2 (RVT and LVT), INVx4, BUFx2, BUFx4    polarity, drive and a long new connection
+SDFHx1                                      a new state bit (the design's scan flop)
+TIEHI, TIELO                                the pool's own ties
+==========================================  ===================================================
+
+The LVT copies of the small gates are for a change on a path with little slack; there is no
+SLVT. The spare flop is the design's scan flop: its scan enable is on ``scan_en``, its D is
+tied low, and its scan input and output are stitched into the chains by location like every
+other flop, so that full scan holds and a change that uses it rewires only D and Q. It is
+clocked from the clock net of the nearest functional register, since a tied clock pin would be
+an unclocked register in timing.
+
+Ties. Each pool has its own TIEHI and TIELO cell. NOR2, OAI21 and OAI22 rest with every input
+high and the other gates with every input low, so that each spare leaks through its series
+stack. Outputs are open. A change reconnects a spare's inputs from its ties to the new nets.
+
+Number and reach. Every standard cell must lie within 20 um (Manhattan) of a pool with every
+type in the tile, and within 40 um in the top. In the tile the pools sit on a grid of 6 columns
+by 4 lines over the core (117.07 by 57.51 um): the farthest point of a grid cell lies
+19.51 / 2 + 14.38 / 2 = 16.94 um from its centre, a pool may sit up to 0.6 um off its grid point
+(``SPARE_SLACK``) and the farthest cell of a pool lies about 1.6 um from the pool's centre, which
+keeps every reach below 20 um. A 5 by 4 grid would reach 18.9 um before the pool's offset and
+extent, above the bound. That gives 24 pools, 456 cells and about 52 um2, against the first
+estimate of about 20 pools. In the top the pools go first beside the control cells
+(``u_config`` and ``u_clock_control``, the AHB-Lite slave, configuration registers and clock gate
+enables in the south band), then along the strips, each next pool at the southernmost bin of
+2 um that is still out of reach, until every bin with cells is covered: 20 pools and 380 cells,
+against the first estimate of about 18 pools, since the strips beside the tiles are narrower
+than a diamond of 40 um.
+
+Placement by the data flow. A change of function lands in control rather than in the
+multiplier arrays. In the top the control cells sit together in the south band, so the pools
+start there (above). In the tile the control cells (the operand stage's configuration,
+coefficient selection and shape, the accumulator's enables, the result stage's selection) are
+spread over the whole outline beside the arrays they steer, so the grid that reach needs
+already puts a pool within 17 um of each of them; the script only checks that the control
+patterns match cells. At both levels a pool keeps out of the densest tenth of the 2 um bins of
+the global placement (the multiplier arrays) where free sites within its slack allow. Pools are
+made after global placement and before scan stitching (``POST_GLOBAL_PLACE_TCL``), on free
+sites found by query, in four adjacent rows, fixed; fill comes after them.
+
+dont_touch. The combinational spares and the pools' tie nets are dont_touch, so that repair
+neither uses nor removes them. The spare flops are not, since the tree builder refuses a
+dont_touch sink; they are fixed and on the chains. The ECO stage clears a spare's dont_touch
+before it reconnects it.
+
+The ECO stage, one per level (``make tile-metal-eco ECO=eco/NAME.eco``,
+``make column-metal-eco ECO=...``), starts from the routed release database and a patch, which
+is either a hand-written list of connections (``gate``, ``net``, ``pin``, ``open`` and
+``redrive`` lines) or a register's cone resynthesized against a library reduced to the pool's
+combinational types (``make eco-cone``), proved equal to the cone it replaces before the patch is
+written. It maps each new gate onto the nearest free spare of its type within reach, fails with
+the list of gates that have none, clears the spare's dont_touch, reconnects the pins and leaves
+replaced cells in place with their outputs open. It then routes the changed nets only, in a
+session from the patched DEF in which every other net is held as special wiring, splices their
+wiring into the patched DEF and compares the result with the release: the nets whose wiring
+differs must be exactly the patch's changed nets. The variant is judged by the full sign-off plus
+``frozen`` against the release, in a sign-off configuration of its own. A change of the tile is
+taken through the column too, in a column variant that reads the changed tile's GDS and views,
+with ``frozen`` against the release column and ``levels`` on the tile's variant run.
+
 RTL freeze
 ----------
 
