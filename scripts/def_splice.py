@@ -220,6 +220,41 @@ class Net:
         return hashlib.sha1("\n".join(self.statements).encode()).hexdigest()
 
 
+def wire_length(net, units):
+    """Routed wire of a net in um: the distance between consecutive points of each path, less
+    patches (RECT) and virtual steps."""
+    total = 0
+    for statement in net.statements:
+        words = statement.split()
+        previous = None
+        index = 2
+        while index < len(words):
+            word = words[index]
+            if word in ("RECT", "VIRTUAL"):
+                if word == "VIRTUAL":
+                    previous = (int(words[index + 2]), int(words[index + 3]))
+                    index += 5
+                else:
+                    index += 7
+                continue
+            if word == "(":
+                point = (int(words[index + 1]), int(words[index + 2]))
+                if previous is not None:
+                    total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+                previous = point
+                index = words.index(")", index) + 1
+                continue
+            index += 1
+    return total / units
+
+
+def def_units(definition):
+    for entry in definition.statements:
+        if entry.tokens[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            return int(entry.tokens[3])
+    raise DefError(f"{definition.path}: no UNITS DISTANCE MICRONS")
+
+
 def read_net_list(path):
     names = []
     with open(path) as handle:
@@ -426,9 +461,16 @@ def compare(arguments):
     if reconnected:
         problems.append(f"connections changed outside the list: {listing(reconnected)}")
 
+    old_units, new_units = def_units(release), def_units(final)
     print(f"nets_rerouted: {len(rerouted)}")
+    before_total = after_total = 0.0
     for name in rerouted:
-        print(f"  {name}")
+        before = wire_length(Net(old_nets[name]), old_units) if name in old_nets else 0.0
+        after = wire_length(Net(new_nets[name]), new_units) if name in new_nets else 0.0
+        before_total += before
+        after_total += after
+        print(f"  {name:40} wire {before:8.2f} -> {after:8.2f} um")
+    print(f"wire of the rerouted nets: {before_total:.2f} -> {after_total:.2f} um ({after_total - before_total:+.2f} um)")
     if problems:
         report_failure("compare", problems)
         return 1
