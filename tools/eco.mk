@@ -60,7 +60,8 @@ COLUMN_METAL_ORFS = $(subst FLOW_VARIANT=$(or $(COLUMN_VARIANT),base),FLOW_VARIA
 column-metal-eco: eco-name
 	$(call metal_eco,$(COLUMN_METAL_ORFS),$(CURDIR)/$(COLUMN_ECO_RESULTS),$(CURDIR)/$(COLUMN_METAL_RESULTS),$(CURDIR)/$(COLUMN_METAL_WORK),$(abspath $(COLUMN_TILE_LEF)),6_final,40,M7)
 
-# The release column with a changed tile: its own layout, merged with the changed tile's GDS
+# The release column with a changed tile: its own layout, merged with the changed tile's GDS, and
+# compared with the release everywhere but inside the tile
 COLUMN_TILE_ECO_RESULTS = $(COLUMN_BUILD)/orfs/results/asap7/mac_column/$(ECO_NAME)
 column-with-tile-eco: eco-name
 	mkdir -p $(COLUMN_TILE_ECO_RESULTS) $(COLUMN_BUILD)/orfs/logs/asap7/mac_column/$(ECO_NAME)
@@ -68,6 +69,10 @@ column-with-tile-eco: eco-name
 	  $(COLUMN_ECO_RESULTS)/$(file)) $(COLUMN_TILE_ECO_RESULTS)/
 	$(subst FLOW_VARIANT=$(or $(COLUMN_VARIANT),base),FLOW_VARIANT=$(ECO_NAME),$(COLUMN_ORFS)) \
 	  COLUMN_TILE_GDS=$(abspath $(TILE_ECO_RESULTS))/6_final.gds do-gds
+	cmp $(COLUMN_ECO_RESULTS)/6_final.def $(COLUMN_TILE_ECO_RESULTS)/6_final.def
+	{ python3 $(PROJECT_ROOT)/scripts/gds_top_compare.py $(COLUMN_ECO_RESULTS)/6_final.gds \
+	  $(COLUMN_TILE_ECO_RESULTS)/6_final.gds --top mac_column --cell mac_tile > $(COLUMN_TILE_ECO_RESULTS)/gds_compare.txt; \
+	  status=$$?; cat $(COLUMN_TILE_ECO_RESULTS)/gds_compare.txt; exit $$status; }
 
 # The patch stage on the placed tile, with more gates of one type than the pools within reach hold
 case-eco-patch-reach: tile-placed-def
