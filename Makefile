@@ -131,7 +131,7 @@ eco-trial-tile:
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_tile_eco.toml -D eco=$(call trial_name,$(TILE_TRIAL)) \
 	  --out build/signoff/mac_tile_$(call trial_name,$(TILE_TRIAL))
 	$(MAKE) tile-eco-views column-with-tile-eco ECO=$(TILE_TRIAL)
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column_eco.toml -D change=$(call trial_name,$(TILE_TRIAL)) \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column_tile_eco.toml \
 	  -D tile_change=$(call trial_name,$(TILE_TRIAL)) -D tile_views=build/mac_tile/views_$(call trial_name,$(TILE_TRIAL)) \
 	  -D tile_report=build/signoff/mac_tile_$(call trial_name,$(TILE_TRIAL))/report.json \
 	  --out build/signoff/mac_column_$(call trial_name,$(TILE_TRIAL))

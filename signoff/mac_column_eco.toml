@@ -1,6 +1,6 @@
-# A metal-only change of the column (flow variant $change), or the release column with a changed
-# tile (tile flow variant $tile_change, its views and its own sign-off run), judged against the
-# release database
+# A metal-only change of the column (flow variant $change), judged against the release database.
+# The release column with a changed tile has a configuration of its own (mac_column_tile_eco),
+# whose tile variables these are; here they name the release tile.
 include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml"]
 name = "mac_column"
 

@@ -4,8 +4,8 @@
 ECO_CASES := tests/cases/eco_route
 DEF_SPLICE = python3 scripts/def_splice.py
 
-.PHONY: eco-check-cases case-eco-compare case-eco-moved-cell case-eco-splice-unrouted
-eco-check-cases: case-eco-compare case-eco-moved-cell case-eco-splice-unrouted
+.PHONY: eco-check-cases case-eco-compare case-eco-moved-cell case-eco-splice-unrouted case-gds-top-compare
+eco-check-cases: case-eco-compare case-eco-moved-cell case-eco-splice-unrouted case-gds-top-compare
 
 # n_mid is the changed net, and res_y was moved one track up without being listed
 case-eco-compare:
@@ -17,3 +17,13 @@ case-eco-moved-cell:
 # The patched DEF given as the routed one: n_mid has no wiring to splice
 case-eco-splice-unrouted:
 	$(call expect_failure,$@,$(DEF_SPLICE) splice $(ECO_CASES)/patched.def $(ECO_CASES)/patched.def $(ECO_CASES)/nets.txt $(CASE_LOG)/eco_splice.def,splice: FAIL n_mid: no routing in the routed DEF)
+
+# The column's GDS with a changed tile against the release: a change inside the tile alone passes,
+# one that also moves a wire of the top fails, and so does a copy with nothing changed
+GDS_CASES = $(CASE_LOG)/gds_compare
+GDS_COMPARE = python3 scripts/gds_top_compare.py --top top --cell tile $(GDS_CASES)/release.gds
+case-gds-top-compare:
+	python3 tests/cases/gds_compare/make_case.py $(GDS_CASES)
+	$(GDS_COMPARE) $(GDS_CASES)/tile_changed.gds
+	$(call expect_failure,$@,$(GDS_COMPARE) $(GDS_CASES)/top_changed.gds,FAIL top: shapes differ on layer 20/0)
+	$(call expect_failure,gds_top_compare_unchanged,$(GDS_COMPARE) $(GDS_CASES)/unchanged.gds,FAIL tile: no difference)
