@@ -144,7 +144,8 @@ eco-trial-column:
 # Flat slack through each trial's changed nets (a pool's tie net has no path): in the trial's
 # sign-off netlists and parasitics, and in the release's for the nets that the release holds.
 # Arguments: trial name, release DEF, trial DEF, column and tile sign-off runs of the trial,
-# hierarchical prefixes of the nets.
+# hierarchical prefixes of the nets. A tile trial leaves the column's top as released, so its
+# flat timing takes the release column's netlist and parasitics with the trial tile's.
 TRIAL_OUT = build/eco_trials
 TILE_PREFIXES = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
 trial_through = mkdir -p $(TRIAL_OUT)/$(1) && \
@@ -152,7 +153,7 @@ trial_through = mkdir -p $(TRIAL_OUT)/$(1) && \
   python3 scripts/def_splice.py timed $(2) $(7) > $(TRIAL_OUT)/$(1)/nets_release.txt && \
   python3 scripts/flat_timing.py --task through --nets $(TRIAL_OUT)/$(1)/nets_trial.txt --instances "$(6)" \
     --top-netlist $(4)/layout/final.v --tile-netlist $(5)/layout/final.v \
-    --top-spef '$(4)/parasitics/{corner}.spef' --tile-spef '$(5)/parasitics/{corner}.spef' \
+    --top-spef '$(strip $(4))/parasitics/{corner}.spef' --tile-spef '$(strip $(5))/parasitics/{corner}.spef' \
     --sdc func=$(FUNC_SDC) --out $(TRIAL_OUT)/$(1)/trial && \
   python3 scripts/flat_timing.py --task through --nets $(TRIAL_OUT)/$(1)/nets_release.txt --instances "$(6)" \
     $(FLAT_INPUTS) --sdc func=$(FUNC_SDC) --out $(TRIAL_OUT)/$(1)/release
@@ -161,7 +162,7 @@ trial_through = mkdir -p $(TRIAL_OUT)/$(1) && \
 eco-trial-slack:
 	$(call trial_through,$(call trial_name,$(TILE_TRIAL)),$(TILE_RESULTS)/6_final.def,\
 	  $(TILE_BUILD)/flow/results/asap7/mac_tile/$(call trial_name,$(TILE_TRIAL))/6_final.def,\
-	  build/signoff/mac_column_$(call trial_name,$(TILE_TRIAL)),build/signoff/mac_tile_$(call trial_name,$(TILE_TRIAL)),\
+	  $(COLUMN_OUT),build/signoff/mac_tile_$(call trial_name,$(TILE_TRIAL)),\
 	  $(TILE_PREFIXES),$(TILE_BUILD)/eco/$(call trial_name,$(TILE_TRIAL))/changed_nets.txt)
 	$(foreach trial,$(COLUMN_TRIALS),$(call trial_through,$(call trial_name,$(trial)),$(COLUMN_FINAL_DEF),\
 	  $(COLUMN_BUILD)/orfs/results/asap7/mac_column/$(call trial_name,$(trial))/6_final.def,\
