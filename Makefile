@@ -33,7 +33,7 @@ run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(
 .PHONY: test print-test-steps fp-cases rtl-list xprop bench-tile bench-column early-tile early-column \
         tile-placed-def tile-floorplan-check tile-equiv signoff signoff-tile signoff-column \
         own-checks views views-check views-timing case-read-views case-model-timing case-tile-model-timing views-cases \
-        picture clean
+        picture spare-pictures clean
 
 TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-scan-hold case-scan-negedge case-slvt case-ir-maps case-hold-buffers \
   eco-check-cases eco-cone-cases case-read-views bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check case-spare-cells case-spare-cells-faults case-eco-patch-reach \
@@ -81,6 +81,13 @@ spare-cell-cases: tile-placed-def
 
 picture:
 	python3 scripts/layout_picture.py $(TILE_RESULTS)/6_final.gds doc/figures/mac_tile.png
+
+# Maps of the spare pools of both levels from their sign-off DEFs (doc/figures/spares_*.png)
+spare-pictures:
+	python3 scripts/spare_picture.py $(TILE_RESULTS)/6_final.def doc/figures/spares_tile.png \
+	  --width 119.232 --height 59.67 --reach 20 --pixel 0.5
+	python3 scripts/spare_picture.py $(COLUMN_FINAL_DEF) doc/figures/spares_column.png \
+	  --width 134.46 --height 500 --reach 40 --pixel 1
 
 early-tile: tile-placed-def
 	$(call run_signoff,signoff/mac_tile.toml --early $(TILE_PLACED_DEF),early_tile,SIGNOFF PARTIAL)
