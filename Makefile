@@ -127,7 +127,7 @@ own-checks:
 # frozen against the release. They are records, not releases. A tile change is taken through the
 # column too, with the changed tile's GDS and views and its own run.
 TILE_TRIAL = eco/tile_accumulator_enable.eco
-COLUMN_TRIALS = eco/column_ahb_decode.eco eco/column_config_cone.eco
+COLUMN_TRIALS = eco/column_ahb_decode.eco eco/column_config_cone.eco eco/column_drain_cone.eco
 trial_name = $(basename $(notdir $(1)))
 
 .PHONY: eco-trials eco-trial-tile eco-trial-column
