@@ -30,18 +30,18 @@ blocks M1 to M7 only. M8 and M9 hold only power. The column uses no metal above 
 other supply.
 
 The maps of static drop under the power-virus workload are delivered with the views (ir/, at the
-workload's power and at 1.25 times it). The worst points in run whole-4, in % of 0.63 V:
+workload's power and at 1.25 times it). The worst points in run whole-5, in % of 0.63 V:
 
 ==============================  ==========  ==========  ==================
 level, rail                     workload    1.25 times  limit at 1.25 times
 ==============================  ==========  ==========  ==================
-column grid from bumps, VDD     0.70 %      0.87 %      3 % with the tile
-column grid from bumps, VSS     1.05 %      1.31 %      3 % with the tile
-tile from its pins, VDD         0.32 %      0.40 %      1.5 %
-tile from its pins, VSS         0.29 %      0.36 %      1.5 %
+column grid from bumps, VDD     0.62 %      0.77 %      3 % with the tile
+column grid from bumps, VSS     1.14 %      1.43 %      3 % with the tile
+tile from its pins, VDD         0.30 %      0.38 %      1.5 %
+tile from its pins, VSS         0.33 %      0.41 %      1.5 %
 ==============================  ==========  ==========  ==================
 
-The column's power under the workload is 90.4 mW at SS, each tile 10.17 mW of it. The column
+The column's power under the workload is 89.3 mW at SS, each tile 10.14 mW of it. The column
 grid's worst VSS point lies in the south-west corner, where the clock trunk's first repeater,
 tile 0's clock gate and its delay cell switch on every edge.
 
@@ -80,36 +80,38 @@ register's late arrival is the reference for setup and its early arrival the ref
 hold. The fabric's flip-flops that launch into or capture from the column must be clocked with
 the same insertion delay, within 30 ps.
 
-=======  =======================  ========================  ========================================
+=======  =======================  ========================  ==========================================
 corner   mean at port registers   reference, early to late  reference register
-=======  =======================  ========================  ========================================
-SS       480.4 ps                 447.8 to 513.1 ps         ``u_operand_staging_2`` ``op_data`` bit 8
-TT       366.4 ps                 342.4 to 390.5 ps         ``u_operand_staging_4`` ``op_data`` bit 129
-FF       301.6 ps                 281.6 to 321.7 ps         ``u_operand_staging_7`` ``op_data`` bit 95
-=======  =======================  ========================  ========================================
+=======  =======================  ========================  ==========================================
+SS       448.6 ps                 415.5 to 481.7 ps         ``u_result_staging_2`` ``res_data`` bit 10
+TT       342.3 ps                 319.4 to 365.2 ps         ``u_operand_staging_3`` ``op_data`` bit 79
+FF       281.9 ps                 262.9 to 300.8 ps         ``u_result_staging_7`` ``res_data`` bit 103
+=======  =======================  ========================  ==========================================
 
-These are from the column's views of run whole-4, measured from the ``fab_clk`` pin with no
+These are from the column's views of run whole-5, measured from the ``fab_clk`` pin with no
 driving cell on it (mac_column.insertion gives them with each build of the views). Sign-off,
-with a BUFx4 driving ``fab_clk``, measured a mean of 484.1 ps at SS.
+with a BUFx4 driving ``fab_clk``, measured a mean of 452.4 ps at SS.
 
-Change from release 1.0
+Change from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock tree of release 1.1 moves the insertion delay by more than the 30 ps tolerance, so a
-fabric balanced to release 1.0 must balance its port flip-flops again:
+Release 1.2 did not change the clock, but the spare pools' layout moved the top's placement and
+tree, and the insertion delay moved by more than the 30 ps tolerance at SS, so a fabric balanced
+to release 1.1 must balance its port flip-flops again:
 
-=======  ===================  ===================  ==========
-corner   release 1.0          release 1.1          change
-=======  ===================  ===================  ==========
-SS       532.0 ps             480.4 ps             -51.6 ps
-TT       405.8 ps             366.4 ps             -39.4 ps
-FF       333.7 ps             301.6 ps             -32.1 ps
-=======  ===================  ===================  ==========
+=======  ===================  ===================  ===================  ==========
+corner   release 1.0          release 1.1          release 1.2          change
+=======  ===================  ===================  ===================  ==========
+SS       532.0 ps             480.4 ps             448.6 ps             -31.8 ps
+TT       405.8 ps             366.4 ps             342.3 ps             -24.1 ps
+FF       333.7 ps             301.6 ps             281.9 ps             -19.7 ps
+=======  ===================  ===================  ===================  ==========
 
-A fabric left at release 1.0's insertion would launch into the column about 52 ps late at SS,
+A fabric left at release 1.1's insertion would launch into the column about 32 ps late at SS,
 which costs the inputs setup, and capture from it late, which costs the outputs hold. The
-reference registers moved as well (release 1.0: ``u_operand_staging_3`` bits 178 and 16 at SS
-and FF, ``u_operand_staging_4`` ``op_ctrl`` bit 3 at TT).
+reference registers moved as well (release 1.1: ``u_operand_staging_2`` bit 8 at SS,
+``u_operand_staging_4`` bit 129 at TT and ``u_operand_staging_7`` bit 95 at FF, all on
+``op_data``).
 
 Resets
 ------
@@ -127,23 +129,48 @@ Scan
 There are 16 chains, all shifted on ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en``
 at 1, and ``fab_clk`` held low. Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile
 k/2 and then through the top's own flip-flops nearest that tile to ``scan_out[k]``. Every chain
-inverts, and the scan shift simulation of the routed netlists of run whole-4 gave these lengths:
+inverts, and the scan shift simulation of the routed netlists of run whole-5 gave these lengths:
 
 ======================  =============
 chains                  flip-flops
 ======================  =============
-0, 12                   2,267 each
+0                       2,346
 1                       2,286
-2                       2,250
-4, 6, 8                 2,257 each
-10                      2,255
-14                      2,278
-3, 5, 9, 11             2,176 each
-7, 13                   2,177 each
-15                      2,184
+2                       2,321
+4                       2,282
+6, 8, 10, 14            2,252 each
+12                      2,251
+3, 7, 11                2,189 each
+5                       2,190
+9                       2,188
+13                      2,191
+15                      2,198
 ======================  =============
 
-The 16 chains hold 35,616 flip-flops, every register of the column.
+The 16 chains hold 35,828 flip-flops, every register of the column and the 212 spare flops
+(below).
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells for a change in the metal layers alone: 24 pools of
+19 cells in each tile and 20 in the top, 4,028 cells in all (456 a tile, 52.49 um2; 380 in the
+top, 43.74 um2). The interface does not change: no port was added, the outline, the pins and
+their order are release 1.1's, and the tile's LEF abstract is byte for byte release 1.1's (rebuilt
+on the same machine). What changes for integration:
+
+- Instance count: the layout holds 4,028 more cells than release 1.1's (3,648 in the eight tiles,
+  380 in the top); the synthesized count (202,094) is unchanged. A spare flop is a scan flop on
+  the chains (212 in all); the chains' lengths are in the table above.
+- Power: the spares draw 0.18 mW under the virus workload (0.0204 mW in each tile and 0.0171 mW in
+  the top, nearly all of it the spare flops' clock pins); the column's power is 89.3 mW, against
+  90.4 mW in release 1.1, since the top's layout changed with the pools (runs/release_1_2.rst).
+- Timing views: the column's models are built again from the new layout, with the insertion
+  above.
+
+A later change of function can be made in the metal layers alone, by the ECO stage of each level
+(``make tile-metal-eco``, ``make column-metal-eco``); a changed tile is taken through the column as
+well, so the column's GDS and views are delivered again, with the same base layers.
 
 Cascade between columns
 -----------------------
@@ -152,7 +179,7 @@ Cascade between columns
 add up to 1,200 ps, more than a period, but inside the column a register sits at each end of
 the hop with only a port buffer before and after it. Timed through two instances of the
 column's Liberty model, with the 30 ps of clock arrival tolerance added to the uncertainty, the
-hop closes by 107.1 ps for setup at SS and 39.6 ps for hold at FF (run whole-4's views). Blocks of
+hop closes by 108.8 ps for setup at SS and 41.8 ps for hold at FF (run whole-5's views). Blocks of
 the lower column that only pass the chain on to the column above must have ``casc_en`` set.
 
 Views
@@ -163,16 +190,22 @@ into build/handoff: the column's GDS with the tiles merged, its LEF abstract, Li
 SS, TT and FF, netlist, SPEF per corner and the SDC of each mode; the tile's LEF, Liberty,
 netlist and SPEF; the pin order of both levels; and the drop maps. ``make views-check`` reads
 every view back, and ``make views-timing`` compares the column's model with flat timing of the
-routed column and the tile's model with flat timing of the routed tile.
+routed column and the tile's model with flat timing of the routed tile, at SS, TT and FF.
 
 The Liberty models carry the 5% derate in their setup and hold arcs but not in their delay
 arcs, so a top applies its own derate, which then falls on the delay arcs alone. Timed that
-way, with the reference arrivals above, the column's model lay within 2.4 ps of flat timing on
-the optimistic side on every port group, and at most 10.8 ps on the pessimistic side
-(``op_ctrl`` setup at SS), in run whole-4. The tile's model lay within 4.0 ps of flat timing of
-the tile either way, on every port group at SS and FF, setup and hold. Its setup and hold tables
-are timed in OpenSTA on the tile's netlist and parasitics, since the model writer follows no
-path through the full adder's CON to SN arc.
+way, with the reference arrivals above, the column's model lay within 1.4 ps of flat timing on
+the optimistic side on every port group at SS, TT and FF, and at most 3.6 ps on the pessimistic
+side (``ahb_in`` setup at SS), in run whole-5. The tile's model lay within 2.6 ps of flat timing
+of the tile either way on every port group at SS, TT and FF, setup and hold, but three inputs:
+``op_data[183]`` reads 5.2 ps (SS setup), 5.7 ps (TT setup) and 5.0 ps (TT hold) later than flat
+timing, and ``op_data[178]`` and ``op_data[184]`` 5.3 and 5.0 ps (TT setup), above the 5 ps bar of
+the check. Their port buffers sit 75 to 78 um inside the tile's west edge; the likely cause is
+that the model gives that wire as a lumped load on the pin. The column's sign-off and flat timing read the
+routed tile through this model and through the tile's netlist respectively, and the column's own
+model agrees with flat timing as above. The tile's setup and hold tables are timed in OpenSTA on
+the tile's netlist and parasitics, since the model writer follows no path through the full
+adder's CON to SN arc.
 
 The delivered SDCs count their budgets through the sign-off helper that they source
 (/opt/signoff/sdc.tcl). An integrator without it replaces ``at_mean_arrival fab_clk`` with
@@ -183,8 +216,7 @@ Not checked
 
 - The views were not checked shape by shape against the GDS, and the abstract had no DRC or
   LVS of its own.
-- The TT models were not compared with flat timing, and the column's scan ports and shift
-  mode were not either.
+- The column's scan ports and shift mode were not compared with flat timing.
 - The hop between two columns was timed through the models only, not flat across two column
   netlists.
 - The drop at 1.25 times the workload's power is the solved drop scaled at each pin, which a

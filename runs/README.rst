@@ -273,6 +273,35 @@ release-t4  5ee683b  SIGNOFF PASS mac_tile, 28    ``signoff run --release`` on w
                                                   72 windows.
 release-c4  5ee683b  SIGNOFF PASS mac_column, 31  The same for the column, 09:28 to 09:54 UTC,
                      passed                       record against 5ee683b. DRC on 140 of 700 windows.
+dev-1.2     6e6b04c  tile PASS +17.7 / +9.6,      Release 1.2's first full build, in the working
+                     column FAIL (record) +6.6 /  checkout: every check passed but the column's
+                     +6.7                         record (top wire 165.3 against 247.7 mm). Own
+                                                  checks passed on it. The trials ran on its build.
+record-5    6e6b04c  both PARTIAL, 5 passed       ``--record --only placement,size,routing,power,
+                                                  slack`` on dev-1.2's build, each level: commit
+                                                  5256f4a.
+r11         5ee683b  tile and column flows only   Release 1.1 rebuilt on this machine at 4 threads:
+                                                  top wire 247,689 um, 3,209 hold buffers, as in
+                                                  whole-4 (release_1_2.rst).
+whole-5     04ceec9  both PASS, own checks PASS;  The whole run of record of release 1.2
+                     tile +17.7 / +9.6, column    (release_1_2.rst), 13:06 to 14:33 UTC. Every
+                     +6.6 / +6.7; flat +5.9 /     figure and both routed DEFs equal to dev-1.2's.
+                     +7.6                         views and views-check PASS; views-timing FAIL
+                                                  on three tile inputs (5.0 to 5.7 ps).
+release-t5  04ceec9  SIGNOFF PASS mac_tile, 28    ``signoff run --release`` on whole-5's build,
+                     passed                       14:55 to 15:07 UTC, its own --out.
+release-c5  04ceec9  SIGNOFF PASS mac_column, 31  The same for the column, 15:07 to 15:50 UTC,
+                     passed                       record against 5256f4a.
+trial-a     6e6b04c  SIGNOFF PASS mac_tile, 29    Tile trial on dev-1.2's tile (frozen PASS, 5
+                     passed                       nets rerouted); its column variant (09aaf9f):
+                                                  31 passed, frozen refused by sign-off (pending).
+trial-b     09aaf9f  SIGNOFF PASS mac_column, 32  Top AHB-Lite decode trial, stage at 6e6b04c
+                     passed                       (frozen PASS, 5 nets rerouted).
+trial-c1    c65ada0  SIGNOFF FAIL mac_column, 30  Top configuration cone trial, stage at 44d5b6c
+                     passed: slack -136.9 ps,     (frozen PASS, 12 nets rerouted); its second
+                     record                       NOR2 went to a pool 72 um away. A listed miss.
+trial-c2    1f2637a  under way                    Top drain counter cone trial (8 nets
+                                                  rerouted).
 ==========  =======  ===========================  =================================================
 
 Release 1.1 trials

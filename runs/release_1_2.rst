@@ -1,0 +1,287 @@
+Release 1.2
+===========
+
+Release 1.2 puts spare cells into the base layers of both levels and adds a metal-only ECO stage
+for each (doc/plan.rst, Spare cells). The RTL, the testbenches, the outlines and the pin order are
+release 1.1's.
+
+The runs
+--------
+
+Run dev-1.2 was ``make signoff NUM_CORES=8 COLUMN_THREADS=8 SIGNOFF_CORES=8`` in the working
+checkout at commit 6e6b04c (11:41 to 12:45 UTC). It passed every check of both levels but the
+column's ``record``, whose wire length had moved from 247,694 to 165,290 um (below)::
+
+    SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    fail wire_length_um: 1.6529e+05, recorded as 2.4769e+05 (within 4.95e+03)
+    SIGNOFF FAIL mac_column (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+
+``signoff run --record --only placement,size,routing,power,slack`` on that build renewed
+runs/signoff.csv for both levels (commit 5256f4a; the tile's figures had stayed within 2%, its
+wire length by 51 um), and the own checks passed on it.
+
+Run whole-5 is the run of record: the same command from a fresh clone of commit 04ceec9, with
+build/ linked to an empty folder under /var/cache and the lock folder beside the clone
+(13:06 to 14:33 UTC)::
+
+    SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mac_column: 31 passed; not applicable: frozen, antenna, rebuilt
+    flat_timing: PASS   (func SS setup +5.9 ps, FF hold +7.6 ps; shift FF hold +8.7 ps)
+    clock spread: func SS 40.8 ps (454.6 to 495.4 ps), FF 33.7 ps (286.4 to 320.1 ps)
+    scan_shift_sim: PASS, 16 chains, 35828 flops, 76080 bits compared
+    xprop_check: PASS; slvt_share: PASS (0.0% at both levels); column floorplan: PASS
+    hold_buffers: mac_column 3654 hold buffers, 290.5 um2, 0.46 mW
+    hold_buffers: mac_column clock tree 168 buffers, 35.4 um2, 1.40 mW
+    spare_cells: mac_tile PASS: 24 pools, 456 cells, 52.49 um2, reach 17.47 um, 0.0204 mW
+    spare_cells: mac_column PASS: 20 pools, 380 cells, 43.74 um2, reach 38.26 um, 0.0171 mW
+
+Both levels' goals ran among the 28 and 31 checks: die area, throughput and the release's power
+goals (tile at most 10.19 mW and 1.33 mW of clock, column at most 90.56 mW and 1.48 mW of clock).
+Every figure of both sign-off reports equals dev-1.2's, and the routed DEFs of both levels are
+byte for byte dev-1.2's, so the trials below, made on dev-1.2's build, start from the databases of
+the release.
+
+On whole-5's build, ``make views`` wrote the hand-off and ``make views-check`` read every view back
+(PASS at both levels). ``make views-timing`` failed: the column's model lay within 1.4 ps
+optimistic and 3.6 ps pessimistic of flat timing at SS, TT and FF, and the hop between columns
+closes by +108.8 ps setup and +41.8 ps hold, but the tile's model missed the 5 ps bar on three
+inputs of one group::
+
+    op_data   func  SS     setup   192    564.7    560.3     -5.2 op_data[183]  FAIL
+    op_data   func  TT     setup   192    622.8    617.5     -5.7 op_data[183]  FAIL
+    op_data   func  TT     hold    192     20.4     23.0     +5.0 op_data[183]  FAIL
+    op_data TT setup: op_data[178]: the model reads 5.3 ps worse than flat timing
+    op_data TT setup: op_data[184]: the model reads 5.0 ps worse than flat timing
+    tile_model_timing: FAIL: 3 of 60 comparisons; reports in build/views/tile_model_timing
+
+Every other group of the tile lay within 2.6 ps. The three inputs' port buffers (input219, input225
+and input226) were placed 75 to 78 um inside the tile's west edge, against 2 to 9 um for the
+others looked at (op_data[20] and [100]), so 75 um of M5 and M6 lie between each pin and its
+buffer. The likely cause, not proven: the model can give that wire only as a lumped load on the
+pin, which the driver sees whole, where flat timing sees it distributed behind the pin. The pins enter at 51.3 to 52.7 um, in the rows of spare pool 18
+(9.8 to 11.8 um from the edge, 51.0 to 52.1 um up), which may have pushed the buffers inward;
+that was not shown. ``make views-cases`` passed: both model checks failed on their bad models for
+the stated reason. ``signoff run -j 8 --release`` with its own --out gave SIGNOFF PASS
+mac_tile, 28 passed (14:55 to 15:07 UTC), and SIGNOFF PASS mac_column, 31 passed (15:07 to 15:50
+UTC), the record compared at both levels against commit 5256f4a's runs/signoff.csv.
+
+
+Before and after
+----------------
+
+Release 1.1 is run whole-4 (commit 5ee683b); release 1.2 is run whole-5. Slacks are sign-off's;
+the spread is the own flat check's over all registers.
+
+===================================================  ====================  ====================
+item                                                 release 1.1           release 1.2
+===================================================  ====================  ====================
+tile, func setup SS / TT / FF                        +22.5 / +119.2 /      +17.7 / +115.7 /
+                                                     +152.1 ps             +151.4 ps
+tile, func hold SS / TT / FF                         +27.0 / +14.0 / +5.1  +34.3 / +20.4 / +9.6
+tile, shift hold FF                                  +5.1 ps               +9.6 ps
+column, func setup SS / TT / FF                      +2.8 / +118.5 /       +6.6 / +114.2 /
+                                                     +148.9 ps             +149.0 ps
+column, func hold SS / TT / FF                       +35.0 / +13.4 / +3.1  +39.2 / +20.9 / +6.7
+column, shift hold SS / FF                           +35.1 / +3.2 ps       +39.3 / +6.8 ps
+flat column, func setup SS / hold FF                 +1.4 / +4.9 ps        +5.9 / +7.6 ps
+flat column, shift hold FF                           +9.1 ps               +8.7 ps
+tile insertion at its registers, SS / TT / FF        122.4 / 94.3 /        120.0 / 92.0 /
+                                                     78.7 ps               76.8 ps
+column port registers, SS / TT / FF                  480.4 / 366.4 /       448.6 / 342.3 /
+                                                     301.6 ps              281.9 ps
+flat spread over all registers, SS / FF              39.5 / 23.9 ps        40.8 / 33.7 ps
+sign-off clock skew / port register skew, SS         19.9 / 10.9 ps        28.9 / 16.5 ps
+tile model against flat, worst of all groups         within 4.0 ps (SS,    5.7 ps on op_data[183]
+                                                     FF)                   (TT setup), 3 inputs
+                                                                           above 5 ps: FAIL; other
+                                                                           groups within 2.6 ps
+column model against flat, optimistic / pessimistic  2.4 / 10.8 ps         1.4 / 3.6 ps (SS, TT
+                                                                           and FF)
+cascade hop between columns, setup SS / hold FF      +107.1 / +39.6 ps     +108.8 / +41.8 ps
+spares, tile                                         none                  24 pools, 456 cells,
+                                                                           52.49 um2, reach
+                                                                           17.47 um, 0.020 mW
+spares, top                                          none                  20 pools, 380 cells,
+                                                                           43.74 um2, reach
+                                                                           38.26 um, 0.017 mW
+top clock buffers                                    235, 35.6 um2,        168, 35.4 um2,
+                                                     1.42 mW               1.40 mW
+sign-off clock power, column / tile                  1.46 / 1.31 mW        1.46 / 1.32 mW
+top hold buffers                                     3,209, 259.3 um2,     3,654, 290.5 um2,
+                                                     0.40 mW               0.46 mW
+top cells after layout                               18,026                18,004
+  of them port buffers                               3,070                 3,070
+  slew and load repair buffers and delay cells       3,560                 2,762
+  clock buffers (trunk, branches, delays, tree)      235                   168
+  hold buffers                                       3,209                 3,654
+  spares                                             0                     380
+  other (registers, logic, gates, mux)               7,952                 7,970
+tile cells after layout                              not recorded          26,354 (456 spares)
+top cell area / tile cell area                       2,276.8 / 3,797.1     2,272.0 / 3,839.5
+                                                     um2                   um2
+top / tile routed wire                               247.7 / 126.0 mm      165.3 / 128.5 mm
+column power (tiles / top)                           90.38 mW (81.36 /     89.33 mW (81.09 /
+                                                     9.02)                 8.24)
+top power by group: clock, sequential,               1.46, 3.94, 3.62 mW   1.46, 3.91, 2.86 mW
+combinational
+tile power                                           10.17 mW              10.14 mW
+column drop VDD / VSS (limit 1.8%)                   0.696 / 1.052%        0.62 / 1.14%
+tile drop VDD / VSS (limit 0.6%)                     0.319 / 0.286%        0.30 / 0.33%
+die area, tile / column                              7,114.6 / 67,230 um2  7,114.6 / 67,230 um2
+===================================================  ====================  ====================
+
+The top's "other" cells are the placed cells less the port, repair, clock and hold buffers and,
+in release 1.2, the spares, as counted by scripts/hold_buffers.py. Drops are in % of 0.63 V from the own drop maps.
+
+What moved, and why
+-------------------
+
+The spares cost the tile 42.4 um2 of cell area (52.5 um2 of spares, less repair that moved) and
+2,470 um of wire, and their own power is 0.18 mW over the column (0.020 mW in each tile, 0.017 mW
+in the top, nearly all of it the spare flops' clock pins); the column's power fell by 1.05 mW all
+the same, because the top changed.
+
+The top's routed wire fell from 247.7 to 165.3 mm, its slew and load repair buffers from 3,560 to
+2,762 and its clock buffers from 235 to 168, while its hold buffers rose from 3,209 to 3,654. The
+machine is not the cause: release 1.1's design, rebuilt here from commit 5ee683b through both
+layouts (run r11, 4 threads), routed the top with 247,689 um of wire and 3,209 hold buffers, as
+whole-4 did. The change therefore comes with release 1.2's layout, whose only changes to the top's
+flow are the pools made after global placement and the spare flops stitched into the chains. By
+net name the wire fell most on the operand input nets (``op_data``, ``op_ctrl``), on the
+repair buffers' nets and on the logic's nets; the shorter input nets carry less delay to the
+staging registers, which the hold repair then pads (the operand inputs now carry 2.11 hold
+buffers on average, against 1.83). Which placement decision moved the operand path was not
+traced. The top's clock arrives about 33 ps earlier at SS (flat registers 454.6 to 495.4 ps,
+against 487.7 to 527.2) with the smaller tree, and its spread at FF grew from 23.9 to 33.7 ps.
+
+Spare cells
+-----------
+
+From the own spare count on whole-5's sign-off DEFs (scripts/spare_cells.py). Each pool holds one
+cell of each type: NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2, XNOR2, INVx2, INVx4,
+BUFx2, BUFx4 and SDFH in RVT, NAND2, NOR2 and INVx2 in LVT, and a TIEHI and a TIELO.
+
+=====  =====  =====  ========  ==========  ==========================  ==========================
+level  pools  cells  area um2  power mW    reach (every type)          spare flops on a chain
+=====  =====  =====  ========  ==========  ==========================  ==========================
+tile   24     456    52.49     0.0204      17.47 um (limit 20 um)      24 of 24
+top    20     380    43.74     0.0171      38.26 um (limit 40 um)      20 of 20
+=====  =====  =====  ========  ==========  ==========================  ==========================
+
+The plan's first estimate was about 20 pools in the tile and 18 in the top; reach set 24 and 20
+(doc/plan.rst gives the derivation). The scan shift simulation counts 35,828 flops on the 16
+chains, release 1.1's 35,616 plus the 8 x 24 + 20 spare flops.
+
+The trials
+----------
+
+Four function-preserving patches went through the ECO stage on the release databases (byte for
+byte whole-5's), and through sign-off variants with ``frozen`` against the release. They are
+records, not releases. Flat slack is the own flat timing through each changed net that a path can
+run through (``make eco-trial-slack``), against the same net in the release where it exists.
+
+================  ==========================================  ==========================================
+item              (a) tile, accumulator enable                (b) top, AHB-Lite decode
+================  ==========================================  ==========================================
+patch             eco/tile_accumulator_enable.eco, by hand    eco/column_ahb_decode.eco, by hand
+change            ``s5_int_write`` of the low block's         the slave's ``data_block`` re-driven to
+                  accumulator re-driven through a NAND2       its decode gates the same way
+                  (other input tied high) and an INVx2
+spares used       spare_07 NAND2x1_R and INVx2_R, 8.95 and    spare_00 NAND2x1_R and INVx2_R, 19.02 and
+                  6.26 um from their nets' cells              20.90 um
+cells added       0                                           0
+nets rerouted     5, the patch's 5                            5, the patch's 5
+wire changed      those nets 12.50 to 27.27 um (+14.78); the  those nets 12.92 to 58.50 um (+45.57); the
+                  tile +14.8 um, +27 vias                     top +45.6 um, +39 vias
+sign-off          SIGNOFF PASS mac_tile, 29 passed, frozen    SIGNOFF PASS mac_column, 32 passed, frozen
+                  among them; column variant: 31 passed,      among them
+                  frozen refused by sign-off (below), levels
+                  PASS
+worst slack       setup +17.7 ps, hold +9.6 ps, as released   setup +6.5 ps, hold +6.2 ps (release +6.6
+                                                              and +6.7)
+flat slack        through the re-driven net, setup at SS      through the re-driven net, setup at SS
+                  +382.6 ps (release +450.6), hold at FF      +61.1 ps (release +157.5), hold at FF
+                  +26.2 ps (release +17.9); through the new   +29.4 ps (release +22.9); through the new
+                  nets +112.2 ps hold; in every tile          nets +108.9 ps hold
+================  ==========================================  ==========================================
+
+================  ==========================================  ==========================================
+item              (c1) top, configuration cone                (c2) top, clock gate drain counter
+================  ==========================================  ==========================================
+patch             eco/column_config_cone.eco, by ``make eco-  eco/column_drain_cone.eco, by ``make eco-
+                  cone``                                      cone``
+change            the D cone of ``u_config.coef_we[6]`` at    the D cone of
+                  depth 4 (9 cells) resynthesized on the      ``u_clock_control.drain_count[0][0]`` at
+                  spare types: INVx2 L, NOR2 L, NAND2 R,      depth 3 (5 cells) resynthesized as INVx2 L
+                  NOR2 R; old last gate opened                and OAI21 R; old last gate opened
+spares used       spare_00 INVx2_L, NAND2x1_R, NOR2x1_R;      spare_00 INVx2_L and OAI21x1_R (3.75 and
+                  spare_01 NOR2x1_L, 72 um west (0.60 to      30.69 um)
+                  32.59 um from their nets' cells)
+cells added       0                                           0
+nets rerouted     12, the patch's 12                          8, the patch's 8
+wire changed      those nets 122.75 to 391.07 um (+268.32);   those nets 75.65 to 134.03 um (+58.38)
+                  the top +268.3 um, +168 vias
+sign-off          SIGNOFF FAIL mac_column: 30 passed, frozen  sign-off variant under way when this was written
+                  among them; failed slack (setup -136.9 ps
+                  at SS) and record
+worst slack       setup -136.9 ps at SS, ``ahb_hwdata[2]``    -
+                  to ``u_config.coef_we[6]``; hold +6.5 ps
+flat slack        through the old D net +110.8 ps at SS in    -
+                  the release; through the new nets -136.9
+                  ps; hold at FF +136.6 ps or more
+================  ==========================================  ==========================================
+
+In each trial the ECO stage's comparison with the release DEF found the rerouted nets to be
+exactly the patch's changed nets, with cells, pins, special nets and the outline unchanged, and
+sign-off's ``frozen`` (base_layers, pins, pin_order, outline) passed with cells_added 0 and
+nets_rerouted equal to that list. A pool's tie nets count among the changed nets, since the
+spare's inputs leave them. In (c1) and (c2) the old cone's last gate is left in place with its output
+open and its D net (``_08074_``, ``_08332_``) keeps no wire; the other old gates of the cone stay
+connected among themselves, driving nothing but that open gate.
+
+Trial (c1) is a miss and stays in (``make eco-trials`` runs it). The cone needs two NOR2 gates,
+and the one pool within reach of the configuration registers holds one NOR2 of each threshold, so
+the stage put the LVT NOR2 into the next pool, spare_01, 72 um west of spare_00, where the other
+three gates went. The new path from ``ahb_hwdata[2]`` (a 500 ps input budget) runs from
+spare_00 to spare_01 and back (82 and 84 um of wire) and then 84 um to the register: spare_01's NOR2x1 drives 19 fF in 137 ps and spare_00's NOR2x1 drives the 80 um
+back to the register in 144 ps with a 313 ps slew, against +110.8 ps of slack through the old
+gates. The stage maps each gate to the nearest free spare of its type, one gate at a time, and
+does not time the result; only the sign-off variant does. Trial (c2), a cone whose resynthesis
+fits one pool, was run as a second attempt at the item, not in place of (c1).
+
+The column variant of the tile trial reads the changed tile's GDS and views and the tile's
+variant run (``levels`` PASS). Its 31 other checks passed; ``frozen`` stopped with "frozen.start
+is the final layout itself": a change inside the tile leaves the column's top DEF byte for byte
+the release's, and the check refuses to compare a layout with itself. That item stays in
+signoff/pending as a limit of sign-off (``mac_column_tile_eco:frozen``); its configuration is
+signoff/mac_column_tile_eco.toml, under which ``--only frozen`` reads OPEN. Standing in:
+``cmp`` of the two top DEFs and scripts/gds_top_compare.py, which found every one of the 207
+other cells of the column's GDS, the top with its 220,671 instances among them, equal to the
+release's, and only mac_tile changed (its wires on M2 to M5 and 27 vias).
+
+Excerpts
+--------
+
+Tile trial, ECO stage (tools/eco.mk, tile-metal-eco)::
+
+    eco_patch: nand (NAND2x1_ASAP7_75t_R) on spare_07_NAND2x1_R, 8.95 um from (21.89, 22.82) um
+    eco_patch: inverter (INVx2_ASAP7_75t_R) on spare_07_INVx2_R, 6.26 um from (23.44, 22.82) um
+    eco_route: 27578 nets held as special wires (470781 shapes)
+    eco_route: 5 nets routed with no violation in 3 s
+    compare: PASS, 5 nets rerouted, exactly the list; cells, pins, special nets and outline unchanged
+
+Tile trial, sign-off variant::
+
+    PASS  frozen       4 of 4 items passed, 138 s
+    SIGNOFF PASS mac_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Not run or not met
+------------------
+
+- The top's hold buffers rose from 3,209 to 3,654 cells (0.40 to 0.46 mW), against the target of
+  no more than release 1.1's beyond what the spares explain; the cause is traced as far as above,
+  and no attempt to win them back was made in this release (signoff/pending).
+- The tile's model against flat timing on three operand inputs (above; signoff/pending): no
+  attempt to hold the tile's port buffers at their pins was made in this release.
+- The column variant's ``frozen`` for the tile trial (above; a 'tool:' row in signoff/pending).
+- DRC in every sign-off run covers a drawn share of the windows, as in release 1.1.
