@@ -12,13 +12,13 @@ the floorplan, the clocks and the power grid, with the derivation of their main 
 Levels
 ------
 
-=========  ===============  ===================================  ==================
-level      module           instances                            signed off
-=========  ===============  ===================================  ==================
-top        ``mac_column``   1                                    yes
+=========  ===============  ====================================  ==================
+level      module           instances                             signed off
+=========  ===============  ====================================  ==================
+top        ``mac_column``   1                                     yes
 tile       ``mac_tile``     ``u_tile_0`` (south) to ``u_tile_7``  yes, hardened once
-block      ``mac_block``    ``u_block_lo``, ``u_block_hi``       inside the tile
-=========  ===============  ===================================  ==================
+block      ``mac_block``    ``u_block_lo``, ``u_block_hi``        inside the tile
+=========  ===============  ====================================  ==================
 
 The top holds the AHB-Lite slave and the configuration registers (``mac_config``), one
 operand and one result staging register for each tile (``mac_operand_staging``,

@@ -18,7 +18,7 @@ column's ``record``, whose wire length had moved from 247,694 to 165,290 um (bel
 
 ``signoff run --record --only placement,size,routing,power,slack`` on that build renewed
 runs/signoff.csv for both levels (commit 5256f4a; the tile's figures had stayed within 2%, its
-wire length by 51 um), and the own checks passed on it.
+wire length 51 um inside the bound), and the own checks passed on it.
 
 Run whole-5 is the run of record: the same command from a fresh clone of commit 04ceec9, with
 build/ linked to an empty folder under /var/cache and the lock folder beside the clone
@@ -58,9 +58,9 @@ Every other group of the tile lay within 2.6 ps. The three inputs' port buffers 
 and input226) were placed 75 to 78 um inside the tile's west edge, against 2 to 9 um for the
 others looked at (op_data[20] and [100]), so 75 um of M5 and M6 lie between each pin and its
 buffer. The likely cause, not proven: the model can give that wire only as a lumped load on the
-pin, which the driver sees whole, where flat timing sees it distributed behind the pin. The pins enter at 51.3 to 52.7 um, in the rows of spare pool 18
-(9.8 to 11.8 um from the edge, 51.0 to 52.1 um up), which may have pushed the buffers inward;
-that was not shown. ``make views-cases`` passed: both model checks failed on their bad models for
+pin, which the driver sees whole, where flat timing sees it distributed behind the pin. The pins
+enter at 51.3 to 52.7 um, in the rows of spare pool 18 (9.8 to 11.8 um from the edge, 51.0 to
+52.1 um up), which may have pushed the buffers inward; that was not shown. ``make views-cases`` passed: both model checks failed on their bad models for
 the stated reason. ``signoff run -j 8 --release`` with its own --out gave SIGNOFF PASS
 mac_tile, 28 passed (14:55 to 15:07 UTC), and SIGNOFF PASS mac_column, 31 passed (15:07 to 15:50
 UTC), the record compared at both levels against commit 5256f4a's runs/signoff.csv.
@@ -122,8 +122,7 @@ top cell area / tile cell area                       2,276.8 / 3,797.1     2,272
 top / tile routed wire                               247.7 / 126.0 mm      165.3 / 128.5 mm
 column power (tiles / top)                           90.38 mW (81.36 /     89.33 mW (81.09 /
                                                      9.02)                 8.24)
-top power by group: clock, sequential,               1.46, 3.94, 3.62 mW   1.46, 3.91, 2.86 mW
-combinational
+top power: clock, sequential, combinational          1.46, 3.94, 3.62 mW   1.46, 3.91, 2.86 mW
 tile power                                           10.17 mW              10.14 mW
 column drop VDD / VSS (limit 1.8%)                   0.696 / 1.052%        0.62 / 1.14%
 tile drop VDD / VSS (limit 0.6%)                     0.319 / 0.286%        0.30 / 0.33%
@@ -131,7 +130,8 @@ die area, tile / column                              7,114.6 / 67,230 um2  7,114
 ===================================================  ====================  ====================
 
 The top's "other" cells are the placed cells less the port, repair, clock and hold buffers and,
-in release 1.2, the spares, as counted by scripts/hold_buffers.py. Drops are in % of 0.63 V from the own drop maps.
+in release 1.2, the spares, as counted by scripts/hold_buffers.py. Drops are in % of 0.63 V from
+the own drop maps.
 
 What moved, and why
 -------------------
