@@ -250,8 +250,9 @@ covers it.
      - The cone is resynthesized against a library reduced to the pool's combinational
        types, proved equal to the cone it replaces, and the ECO stage fails with a list when a
        type has no free spare within reach.
-     - the trial of a resynthesized cone in the top (runs/release_1_2.rst); ``make
-       eco-cone-cases`` (a foreign type, too many gates of a type, a swapped gate) and ``make
+     - the trials of two resynthesized cones in the top (runs/release_1_2.rst: the first missed
+       setup by 136.9 ps when its second NOR2 went to a pool 72 um away, the second passed);
+       ``make eco-cone-cases`` (a foreign type, too many gates of a type, a swapped gate) and ``make
        case-eco-patch-reach`` (no spare within reach), both in ``make test``
    * - S4
      - A tile change judged at the tile alone: the column's sign-off reads the release tile's

@@ -300,8 +300,8 @@ trial-b     09aaf9f  SIGNOFF PASS mac_column, 32  Top AHB-Lite decode trial, sta
 trial-c1    c65ada0  SIGNOFF FAIL mac_column, 30  Top configuration cone trial, stage at 44d5b6c
                      passed: slack -136.9 ps,     (frozen PASS, 12 nets rerouted); its second
                      record                       NOR2 went to a pool 72 um away. A listed miss.
-trial-c2    1f2637a  under way                    Top drain counter cone trial (8 nets
-                                                  rerouted).
+trial-c2    1f2637a  SIGNOFF PASS mac_column, 32  Top drain counter cone trial (frozen PASS, 8
+                     passed                       nets rerouted), beside trial-c1.
 ==========  =======  ===========================  =================================================
 
 Release 1.1 trials

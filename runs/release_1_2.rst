@@ -219,16 +219,19 @@ spares used       spare_00 INVx2_L, NAND2x1_R, NOR2x1_R;      spare_00 INVx2_L a
                   32.59 um from their nets' cells)
 cells added       0                                           0
 nets rerouted     12, the patch's 12                          8, the patch's 8
-wire changed      those nets 122.75 to 391.07 um (+268.32);   those nets 75.65 to 134.03 um (+58.38)
-                  the top +268.3 um, +168 vias
-sign-off          SIGNOFF FAIL mac_column: 30 passed, frozen  sign-off variant under way when this was written
-                  among them; failed slack (setup -136.9 ps
+wire changed      those nets 122.75 to 391.07 um (+268.32);   those nets 75.65 to 134.03 um (+58.38);
+                  the top +268.3 um, +168 vias                the top +58.4 um, +75 vias
+sign-off          SIGNOFF FAIL mac_column: 30 passed, frozen  SIGNOFF PASS mac_column, 32 passed, frozen
+                  among them; failed slack (setup -136.9 ps   among them
                   at SS) and record
-worst slack       setup -136.9 ps at SS, ``ahb_hwdata[2]``    -
-                  to ``u_config.coef_we[6]``; hold +6.5 ps
-flat slack        through the old D net +110.8 ps at SS in    -
-                  the release; through the new nets -136.9
-                  ps; hold at FF +136.6 ps or more
+worst slack       setup -136.9 ps at SS, ``ahb_hwdata[2]``    setup +8.5 ps, hold +6.8 ps (release +6.6
+                  to ``u_config.coef_we[6]``; hold +6.5 ps    and +6.7)
+flat slack        into the register at SS +110.8 ps through   into the register at SS +364.4 ps in the
+                  the old D net in the release, -136.9 ps     release, +397.3 ps through the new D net;
+                  through the new nets; hold at FF +136.6 ps  hold at FF +52.6 ps before and after; the
+                  or more                                     cone's inputs also enable tile 0's clock
+                                                              gate, at SS +239.9 ps before and +125.1 ps
+                                                              after
 ================  ==========================================  ==========================================
 
 In each trial the ECO stage's comparison with the release DEF found the rerouted nets to be
@@ -283,5 +286,7 @@ Not run or not met
   and no attempt to win them back was made in this release (signoff/pending).
 - The tile's model against flat timing on three operand inputs (above; signoff/pending): no
   attempt to hold the tile's port buffers at their pins was made in this release.
+- Trial (c1), the configuration cone, missed setup by 136.9 ps at SS (above); it stays in as a
+  listed miss, and (c2) passed beside it.
 - The column variant's ``frozen`` for the tile trial (above; a 'tool:' row in signoff/pending).
 - DRC in every sign-off run covers a drawn share of the windows, as in release 1.1.

@@ -65,7 +65,7 @@ The targets of release 1.2, against release 1.1 (run whole-4, commit 5ee683b):
 | top clock buffers | 235, 1.42 mW | 168, 1.40 mW |
 | mean clock arrival at the port registers, SS (at most 450 ps) | 480.4 ps, open | 448.6 ps, met (views; sign-off with a driving cell 452.4 ps) |
 | tile and column models against flat timing, SS, TT and FF (within 5 ps) | within 4.0 ps at SS and FF; TT not compared | column model within 1.4 ps optimistic and 3.6 ps pessimistic; tile model within 2.6 ps on every group but `op_data`, where `op_data[183]` reads 5.2 (SS setup), 5.7 (TT setup) and 5.0 ps (TT hold) from flat: not met |
-| metal-only trials, SIGNOFF PASS with `frozen` | - | (a) tile: PASS, 29 checks; column variant 31 passed, `frozen` refused by sign-off (pending); (b) top decode: PASS, 32 checks; (c1) top configuration cone: FAIL, setup -136.9 ps, `frozen` PASS (a listed miss); (c2) top drain counter cone: under way |
+| metal-only trials, SIGNOFF PASS with `frozen` | - | (a) tile: PASS, 29 checks; column variant 31 passed, `frozen` refused by sign-off (pending); (b) top decode: PASS, 32 checks; (c1) top configuration cone: FAIL, setup -136.9 ps, `frozen` PASS (a listed miss); (c2) top drain counter cone: PASS, 32 checks |
 
 ## Releases
 
@@ -80,7 +80,7 @@ each with its own `--out`.
 |---|---|---|---|
 | 1.0 | 5e2e357 | e2b7a15 | whole-2 (runs/signoff_whole.rst) |
 | 1.1 | 5ee683b | 0373c32 | whole-4 (runs/release_1_1.rst) |
-| 1.2 | 04ceec9 | this commit | whole-5 (runs/release_1_2.rst) |
+| 1.2 | 04ceec9 | the commit that holds this README | whole-5 (runs/release_1_2.rst) |
 
 Release 1.2 adds spare cells to the base layers of both levels and a metal-only ECO stage for
 each (doc/plan.rst, Spare cells). Each tile holds 24 pools and the top 20, each pool 19 cells: a
