@@ -71,7 +71,8 @@ The targets of release 1.2, against release 1.1 (run whole-4, commit 5ee683b):
 
 Git tags do not reach the landed repository, so each release is named by its commit. A release
 is rebuilt by checking out its design commit in a clean clone, linking build/ to an empty folder,
-placing the lock folder at ../shared/lock, and running
+placing the specification's lock folder beside the clone, where `signoff lock` looks for it, and
+running
 `make signoff NUM_CORES=8 COLUMN_THREADS=8 SIGNOFF_CORES=8`, then `make views`; the release bars
 are `signoff run --release signoff/mac_tile.toml` and the same for `signoff/mac_column.toml`,
 each with its own `--out`.
