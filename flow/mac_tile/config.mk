@@ -47,6 +47,14 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/tile_route_layers.tcl
 # Placement; the chains are stitched after the first global placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+
+# The buffers of the inputs that come from the top's side, where global placement left them more
+# than 30 um inside the edge, go to their pins (port_buffers.tcl), so that the pin's load in the
+# timing model is the buffer's input and not a lumped 75 um wire
+export PIN_BUFFER_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+export PIN_BUFFER_PORTS = op_data* op_ctrl* cfg_block* coef_addr* coef_data* coef_we*
+export PIN_BUFFER_DISTANCE = 30
+
 export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/tile_scan_stitch.tcl
 
 # Spare pools on a 6 by 4 grid, whose cells of 19.5 x 14.4 um put every cell within 16.9 um of a
@@ -61,8 +69,11 @@ export SPARE_CONTROL = *.u_control.* *.u_operand.s1_cfg* *.u_operand.s1_coef_sel
   *.u_operand.s2_fmt* *.u_accumulator.* *.u_result.*
 
 # Clock tree of low-threshold buffers. At SS they take the routed insertion delay from 160 to
-# 122 ps with the same skew, and fewer hold buffers.
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# 122 ps with the same skew, and fewer hold buffers. BUFx24 is left out: the tree builder took it
+# for 4 to 9 leaf buffers, each of which drew about 0.02 mW against 0.012 mW for a BUFx12 leaf
+# with the same sinks, and left out it took the clock group from 1.341 to 1.291 mW on the same
+# placement with the same skew bound.
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
