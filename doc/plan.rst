@@ -148,6 +148,13 @@ configuration pins are on the west edge in front of their block, results on the 
 accumulators, and the clock, reset and scan pins on the south edge near the west corner.
 Pins on the west and east edges use M4 and M6, those on the south and north edges M5.
 
+From release 1.2's second build, a west input's port buffer that global placement leaves more
+than 30 um from its pin is moved to the core's edge beside the pin before the spare pools are
+made (flow/scripts/port_buffers.tcl). The tile's timing model can give the wire between pin and
+buffer only as a lumped load on the pin; with 75 um there, it read three operand inputs 5 to
+6 ps off flat timing (runs/tile_port_buffers.rst). A moved buffer's wire then counts in the
+tile's own power figure instead of the top's.
+
 Column
 ~~~~~~
 
@@ -191,7 +198,9 @@ The root is in the south band, after the scan clock mux. From release 1.1 a trun
 west strip on M7 and splits in halves to a tap at each tile's clock pin, where the tile's clock
 gate sits; each tap also drives the branch of the top's registers beside its tile, which is
 delayed to the tile's insertion delay from its timing view (runs/column_clock_trunk.rst).
-Release 1.0 used the stock tree on the mux instead. Skew across the column, tile registers and
+Release 1.0 used the stock tree on the mux instead. Inside the tile the stock tree builds on LVT buffers up to BUFx16f;
+BUFx24 is left out of its list from release 1.2's second build, since leaves of it drew about
+0.02 mW each against 0.012 mW for BUFx12 leaves with the same sinks. Skew across the column, tile registers and
 the cascade port registers included, must stay within 100 ps.
 
 Scan
