@@ -701,8 +701,8 @@ def patch(arguments):
     if len(old_loads) > 1:
         print(f"eco_cone: the old D net keeps {len(old_loads) - 1} other loads, so its driver stays connected")
     for name in inner:
-        print(f"eco_cone: WARNING gate {name} touches only new nets, and the ECO stage places a gate by the "
-              "existing cells on its nets")
+        print(f"eco_cone: WARNING gate {name} touches only new nets, and the ECO stage places it by the "
+              "spares chosen for the gates before it on those nets")
 
 
 def masters(arguments):

@@ -114,13 +114,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each gate goes where the existing cells on its nets are
+# Each gate goes where the existing cells on its nets are. A gate whose nets reach no existing
+# cell (inside a resynthesized cone) goes where the spares already chosen for the gates on its
+# nets are; the gates are taken in the patch's order, so such a gate must follow a neighbour.
 set failures {}
 set mapping [dict create]
 set used {}
 dict for {gate master} $gates {
   set xs {}
   set ys {}
+  set neighbour_xs {}
+  set neighbour_ys {}
   foreach entry $pins {
     lassign $entry owner pin net_name
     if {$owner ne $gate} continue
@@ -128,10 +132,15 @@ dict for {gate master} $gates {
     if {$net eq "NULL"} {
       foreach other $pins {
         lassign $other other_owner other_pin other_net
-        if {$other_net eq $net_name && ![dict exists $gates $other_owner]} {
+        if {$other_net ne $net_name || $other_owner eq $gate} continue
+        if {![dict exists $gates $other_owner]} {
           lassign [eco_centre [$block findInst $other_owner]] x y
           lappend xs $x
           lappend ys $y
+        } elseif {[dict exists $mapping $other_owner]} {
+          lassign [eco_centre [dict get $mapping $other_owner]] x y
+          lappend neighbour_xs $x
+          lappend neighbour_ys $y
         }
       }
       continue
@@ -144,7 +153,11 @@ dict for {gate master} $gates {
     }
   }
   if {![llength $xs]} {
-    error "eco_patch: gate $gate touches no existing cell to place it by"
+    set xs $neighbour_xs
+    set ys $neighbour_ys
+  }
+  if {![llength $xs]} {
+    error "eco_patch: gate $gate touches no existing cell and no gate placed before it to place it by"
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
