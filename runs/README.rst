@@ -302,6 +302,40 @@ trial-c1    c65ada0  SIGNOFF FAIL mac_column, 30  Top configuration cone trial, 
                      record                       NOR2 went to a pool 72 um away. A listed miss.
 trial-c2    1f2637a  SIGNOFF PASS mac_column, 32  Top drain counter cone trial (frozen PASS, 8
                      passed                       nets rerouted), beside trial-c1.
+pb-all      9a1e110  tile FAIL (goals): 10.241    All 259 west port buffers at their pins, as
+                     mW, clock 1.341 mW; +24.9 /  committed in working files; model within 1.5 ps
+                     +8.6                         of flat timing (tile_port_buffers.rst).
+pb-all-cts  9a1e110  tile FAIL (goals): 10.207    pb-all without BUFx24 in the tile's tree, and
+to -few              to 10.228 mW, clock 1.291    four settings of the repair at global routing,
+                     mW                           none under the goal (tile_port_buffers.rst).
+pb-far-cts  9a1e110  SIGNOFF PASS mac_tile, 27    The 34 far buffers only, no BUFx24: 10.161 mW,
+                     passed; +21.8 / +8.2         model within 2.5 ps. Became commit 7564a08.
+dev-1.2b    7564a08  column flow only             The column on pb-far-cts's tile (byte for byte
+                                                  whole-6's), 6 threads: top wire 255,129 um,
+                                                  3,154 hold buffers. The trials ran on its build.
+whole-6     7564a08  stopped                      Whole run stopped in the tile's drc once
+                                                  dev-1.2b showed that the column's record would
+                                                  fail (top wire 165.3 to 255.1 mm).
+record-6    7564a08  column PARTIAL, 5 passed     ``--record --only placement,size,routing,power,
+                                                  slack`` on dev-1.2b's build, with pb-far-cts's
+                                                  tile run: commit 318fcbb.
+whole-7     318fcbb  tile PASS +21.8 / +8.2;      The second build's whole run (release_1_2.rst),
+                     column FAIL (goals: clock    20:14 to 21:34 UTC; DEFs byte for byte
+                     1.4816 mW) +2.2 / +6.8;      dev-1.2b's. Own checks (make own-checks after
+                     flat +0.8 / +6.8             it), views, views-check, views-timing and
+                                                  views-cases PASS. Not a release.
+release-t7  318fcbb  SIGNOFF PASS mac_tile, 28    ``signoff run --release`` for the tile on
+                     passed                       whole-7's build, 22:00 to 22:13 UTC; the
+                                                  column's was not run.
+p11         5ee683b  column PARTIAL, power only   ``--only power`` on r11's build: release 1.1's
+                                                  clock group 1.4632 mW, top 9.024 mW.
+trial2-a    aaf917c  SIGNOFF PASS mac_tile, 29    Tile trial on dev-1.2b's tile (frozen PASS, 5
+                     passed                       nets); column variant FAIL (goals), frozen
+                                                  refused.
+trial2-b    aaf917c  frozen PASS, slack PASS      Top decode trial, ``--only frozen,slack`` (5
+                                                  nets).
+trial2-c1   aaf917c  frozen PASS, slack PASS      Top configuration cone, regenerated (7 nets).
+trial2-c2   aaf917c  frozen PASS, slack PASS      Top drain counter cone of bit [0][1] (13 nets).
 ==========  =======  ===========================  =================================================
 
 Release 1.1 trials
@@ -357,3 +391,7 @@ Records
 - tile_clock_tree.rst: the tile's tree of LVT buffers, and the spine that was not kept.
 - column_clock_trunk.rst: the column's clock trunk, three ways.
 - release_1_1.rst: the whole runs of release 1.1, and the figures against release 1.0.
+- release_1_2.rst: the whole runs of release 1.2, its trials, and the figures against release 1.1.
+- ir_maps.rst: the drop maps of both levels.
+- tile_port_buffers.rst: the tile's far port buffers held at their pins for its timing model, and
+  what that did to the tile's power.

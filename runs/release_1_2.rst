@@ -5,8 +5,145 @@ Release 1.2 puts spare cells into the base layers of both levels and adds a meta
 for each (doc/plan.rst, Spare cells). The RTL, the testbenches, the outlines and the pin order are
 release 1.1's.
 
-The runs
---------
+Release 1.2 is the first build, run whole-5 (design commit 04ceec9), which passed sign-off at both
+levels and missed the tile model's 5 ps bar on three inputs. A second build (design commit
+7564a08, run whole-7) holds the tile's far port buffers at their pins and passes that bar, but
+missed the column's clock power goal by 0.0016 mW in sign-off, so it is recorded here and not
+released. The first build's records follow the second's.
+
+Second build: run whole-7
+-------------------------
+
+Release 1.2's first build missed the tile model's bar on three operand inputs whose port buffers
+stood 75 to 78 um inside the tile's west edge. Commit 7564a08 moves every west input's port
+buffer that global placement leaves more than 30 um from its pin to the core's edge beside it,
+and leaves BUFx24 out of the tile's clock tree; runs/tile_port_buffers.rst gives the eight tile
+runs that led there and why the tile's power allowed only the far buffers to move. Its column,
+rebuilt at 6 threads on that tile in the working checkout (run dev-1.2b), placed the top as
+release 1.1 had (operand staging registers a mean 28.1 um from their pins, against 7.9 um in the
+first build and 27.6 um in release 1.1): the top's routed wire went from 165.3 to 255.1 mm,
+past the record's 2%. Run whole-6 was stopped in the tile's drc for that reason, and
+``--record --only placement,size,routing,power,slack`` on dev-1.2b's build renewed the column's
+rows of runs/signoff.csv (commit 318fcbb; the tile's stayed within 2%).
+
+Run whole-7 was ``make signoff NUM_CORES=8 COLUMN_THREADS=8 SIGNOFF_CORES=8`` from a fresh clone
+of commit 318fcbb, build/ linked to an empty folder under /var/cache and the lock folder beside
+the clone (20:14 to 21:34 UTC). Its tile is byte for byte pb-far-cts's, its column's routed DEF
+byte for byte dev-1.2b's::
+
+    SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    fail clock_power_mw: 1.4816 (at most 1.48)
+    SIGNOFF FAIL mac_column (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+
+The column's clock group drew 1.4816 mW against its goal of 1.48 mW (release 1.1's 1.46 mW plus
+the top's spares). ``signoff run --only power`` on run r11's build (release 1.1's layouts rebuilt
+here) read release 1.1's clock group at 1.4632 mW, and this build's top spares draw 0.0179 mW
+(own checks below), so the build lies 0.0005 mW above release 1.1 plus its spares as well, not
+only above the rounded goal. The top placed as release 1.1 had, with a tree to match: 215 clock
+buffers against the first build's 168, and the mean clock arrival at its port registers 479.6 ps
+at SS in the views, against 448.6 ps in the first build and the 450 ps target. ``make signoff`` stops at the column's failure, so the own checks were run after it
+with ``make own-checks`` on the same build; ``make views``, ``views-check``, ``views-timing``
+and ``views-cases`` followed as in a whole run. ``signoff run --release`` ran for the tile only
+(SIGNOFF PASS mac_tile, 28 passed, 22:00 to 22:13 UTC); the column's was not run, since its sign-off had already failed.
+
+The own checks on whole-7's build (``make own-checks``, 21:40 to 21:58 UTC) all passed::
+
+    flat_timing: PASS   (func SS setup +0.8 ps, FF hold +6.8 ps; shift FF hold +6.9 ps)
+    clock spread: func SS 50.0 ps (482.8 to 532.8 ps), FF 31.2 ps (305.0 to 336.1 ps)
+    scan_shift_sim: PASS, 16 chains, 35829 flops, 74576 bits compared
+    xprop_check: PASS; slvt_share: PASS; column floorplan: PASS
+    hold_buffers: mac_column 3154 hold buffers, 256.1 um2, 0.40 mW
+    hold_buffers: mac_column clock tree 215 buffers, 35.9 um2, 1.44 mW
+    spare_cells: mac_tile PASS: 24 pools, 456 cells, 52.49 um2, reach 17.47 um, 0.0204 mW
+    spare_cells: mac_column PASS: 21 pools, 399 cells, 45.93 um2, reach 38.91 um, 0.0179 mW
+
+With the top's spares at 0.0179 mW, release 1.1's clock group plus the spares comes to 1.4811 mW,
+0.0005 mW under this build's 1.4816 mW. The tile's figures are those of run pb-far-cts.
+
+``make views-timing`` passed at both levels: the tile's model lay within 2.5 ps of flat timing on
+every port group at SS, TT and FF (``casc_out`` FF setup; ``op_data`` within 2.1 ps, where the
+first build read 5.7 ps), and the column's within 2.3 ps optimistic (``op_data`` TT hold) and
+4.8 ps pessimistic (``ahb_in`` TT setup). The hop between two columns closes by +99.0 ps setup at
+SS and +42.5 ps hold at FF. ``casc_in`` into tile 0 is the column's tightest path: +2.2 ps at SS
+in sign-off and +0.8 ps in flat timing (first build +6.6 and +5.9 ps).
+
+The three builds side by side (sign-off's slacks; spread, drop, buffers and spares from the own
+checks):
+
+====================================================  ====================  ====================  ======================
+item                                                  release 1.1           first build           second build (whole-7)
+                                                      (whole-4)             (whole-5)
+====================================================  ====================  ====================  ======================
+tile setup SS / hold FF                               +22.5 / +5.1 ps       +17.7 / +9.6 ps       +21.8 / +8.2 ps
+column setup SS / hold FF                             +2.8 / +3.1 ps        +6.6 / +6.7 ps        +2.2 / +6.8 ps
+flat column setup SS / hold FF                        +1.4 / +4.9 ps        +5.9 / +7.6 ps        +0.8 / +6.8 ps
+flat spread SS / FF                                   39.5 / 23.9 ps        40.8 / 33.7 ps        50.0 / 31.2 ps
+mean clock at port registers, SS (target 450 ps)      480.4 ps              448.6 ps: met         479.6 ps: open
+tile model against flat, worst                        4.0 ps (TT not        5.7 ps: FAIL          2.5 ps: PASS
+                                                      compared)
+column model against flat, optimistic / pessimistic   2.4 / 10.8 ps         1.4 / 3.6 ps          2.3 / 4.8 ps
+hop between columns, setup SS / hold FF               +107.1 / +39.6 ps     +108.8 / +41.8 ps     +99.0 / +42.5 ps
+top hold buffers                                      3,209, 259.3 um2,     3,654, 290.5 um2,     3,154, 256.1 um2, 0.40
+                                                      0.40 mW               0.46 mW               mW
+top clock buffers                                     235, 1.42 mW          168, 1.40 mW          215, 1.44 mW
+clock power, column / tile (goals 1.48 / 1.33 mW)     1.46 / 1.31 mW        1.46 / 1.32 mW        1.4816 (FAIL) / 1.290
+                                                                                                  mW
+power, column (goal 90.56 mW) / tile                  90.38 / 10.17 mW      89.33 / 10.14 mW      90.20 / 10.161 mW
+routed wire, top / tile                               247.7 / 126.0 mm      165.3 / 128.5 mm      255.4 / 127.8 mm
+top cell area                                         2,276.8 um2           2,272.0 um2           2,440.4 um2
+spares, top: pools, cells, area, reach, power         none                  20, 380, 43.74 um2,   21, 399, 45.93 um2,
+                                                                            38.26 um, 0.0171 mW   38.91 um, 0.0179 mW
+spares, tile                                          none                  24, 456, 52.49 um2,   as the first build
+                                                                            17.47 um, 0.0204 mW
+column drop VDD / VSS (limit 1.8%)                    0.696 / 1.052%        0.62 / 1.14%          0.62 / 1.08%
+tile drop VDD / VSS (limit 0.6%)                      0.319 / 0.286%        0.30 / 0.33%          0.35 / 0.28%
+====================================================  ====================  ====================  ======================
+
+Trials on the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trials ran again on the second build's databases, in the working checkout on dev-1.2b's
+build, whose routed DEFs of both levels are byte for byte whole-7's. The cone patches were
+written again by ``make eco-cone`` from that build's netlist (commit aaf917c): the configuration
+cone of ``u_config.coef_we[6]`` at depth 4 now resynthesizes into an LVT INVx2 and an LVT NOR2;
+the drain counter cone of bit [0][0], the first build's (c2), resynthesizes into two NAND2 at
+depths 2, 3 and 4 on this netlist, more than one pool holds, so the cone trial took bit [0][1] at
+depth 3 (five gates, one of them on new nets only, which the ECO stage could not place until it
+learned to place such a gate by the spares of its placed neighbours, commit aaf917c). Since the
+column's top of this build misses its clock power goal, every column variant fails sign-off's
+``goals`` whatever the patch; the column trials were therefore judged by ``signoff run --only
+frozen,slack`` (4 threads each), and only the tile trial and its column variant ran whole. Flat
+slack through the patched nets (``make eco-trial-slack``) was not measured on this build.
+
+===============================  ========================================  ========================================
+trial                            result                                    wire and worst slack
+===============================  ========================================  ========================================
+(a) tile, accumulator enable     ECO compare PASS, 5 nets (the patch's     those nets 13.32 to 27.73 um (+14.40);
+                                 5); SIGNOFF PASS mac_tile, 29 passed,     tile setup +21.9 ps, hold +8.1 ps
+                                 frozen among them (cells_added 0,         (release +21.8 and +8.2)
+                                 nets_rerouted 5); column variant: 30
+                                 passed, failed goals (clock power 1.4816
+                                 mW, the top as built), frozen refused as
+                                 before (pending)
+(b) top, AHB-Lite decode         ECO compare PASS, 5 nets; frozen PASS     those nets 12.21 to 79.77 um (+67.55);
+                                 (cells_added 0, nets_rerouted 5), slack   setup +2.2 ps, hold +6.8 ps (release
+                                 PASS                                      +2.2 and +6.8)
+(c1) top, coef_we[6] cone        ECO compare PASS, 7 nets; frozen PASS     those nets 61.01 to 189.41 um (+128.40);
+                                 (cells_added 0, nets_rerouted 7), slack   setup +2.1 ps, hold +7.0 ps
+                                 PASS
+(c2) top, drain bit [0][1] cone  ECO compare PASS, 13 nets; frozen PASS    those nets 43.66 to 169.19 um (+125.53);
+                                 (cells_added 0, nets_rerouted 13), slack  setup +2.2 ps, hold +6.8 ps
+                                 PASS
+===============================  ========================================  ========================================
+
+The worst setup path of every column trial is ``casc_in[10]`` into tile 0, as in the release,
+not a patched path; the patched paths' own slack lies above it and was not read out.
+
+The first build's trials, (c1)'s miss among them, stand as recorded below; the second build's
+(c1) is a new patch from a new netlist, run beside that record, not in its place.
+
+First build: the runs
+---------------------
 
 Run dev-1.2 was ``make signoff NUM_CORES=8 COLUMN_THREADS=8 SIGNOFF_CORES=8`` in the working
 checkout at commit 6e6b04c (11:41 to 12:45 UTC). It passed every check of both levels but the
@@ -66,8 +203,8 @@ mac_tile, 28 passed (14:55 to 15:07 UTC), and SIGNOFF PASS mac_column, 31 passed
 UTC), the record compared at both levels against commit 5256f4a's runs/signoff.csv.
 
 
-Before and after
-----------------
+First build: before and after
+-----------------------------
 
 Release 1.1 is run whole-4 (commit 5ee683b); release 1.2 is run whole-5. Slacks are sign-off's;
 the spread is the own flat check's over all registers.
@@ -133,8 +270,8 @@ The top's "other" cells are the placed cells less the port, repair, clock and ho
 in release 1.2, the spares, as counted by scripts/hold_buffers.py. Drops are in % of 0.63 V from
 the own drop maps.
 
-What moved, and why
--------------------
+First build: what moved, and why
+--------------------------------
 
 The spares cost the tile 42.4 um2 of cell area (52.5 um2 of spares, less repair that moved) and
 2,470 um of wire, and their own power is 0.18 mW over the column (0.020 mW in each tile, 0.017 mW
@@ -154,8 +291,8 @@ buffers on average, against 1.83). Which placement decision moved the operand pa
 traced. The top's clock arrives about 33 ps earlier at SS (flat registers 454.6 to 495.4 ps,
 against 487.7 to 527.2) with the smaller tree, and its spread at FF grew from 23.9 to 33.7 ps.
 
-Spare cells
------------
+First build: spare cells
+------------------------
 
 From the own spare count on whole-5's sign-off DEFs (scripts/spare_cells.py). Each pool holds one
 cell of each type: NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, XOR2, XNOR2, INVx2, INVx4,
@@ -172,8 +309,8 @@ The plan's first estimate was about 20 pools in the tile and 18 in the top; reac
 (doc/plan.rst gives the derivation). The scan shift simulation counts 35,828 flops on the 16
 chains, release 1.1's 35,616 plus the 8 x 24 + 20 spare flops.
 
-The trials
-----------
+First build: the trials
+-----------------------
 
 Four function-preserving patches went through the ECO stage on the release databases (byte for
 byte whole-5's), and through sign-off variants with ``frozen`` against the release. They are
@@ -262,8 +399,8 @@ signoff/mac_column_tile_eco.toml, under which ``--only frozen`` reads OPEN. Stan
 other cells of the column's GDS, the top with its 220,671 instances among them, equal to the
 release's, and only mac_tile changed (its wires on M2 to M5 and 27 vias).
 
-Excerpts
---------
+First build: excerpts
+---------------------
 
 Tile trial, ECO stage (tools/eco.mk, tile-metal-eco)::
 
@@ -281,12 +418,20 @@ Tile trial, sign-off variant::
 Not run or not met
 ------------------
 
-- The top's hold buffers rose from 3,209 to 3,654 cells (0.40 to 0.46 mW), against the target of
-  no more than release 1.1's beyond what the spares explain; the cause is traced as far as above,
-  and no attempt to win them back was made in this release (signoff/pending).
-- The tile's model against flat timing on three operand inputs (above; signoff/pending): no
-  attempt to hold the tile's port buffers at their pins was made in this release.
-- Trial (c1), the configuration cone, missed setup by 136.9 ps at SS (above); it stays in as a
-  listed miss, and (c2) passed beside it.
-- The column variant's ``frozen`` for the tile trial (above; a 'tool:' row in signoff/pending).
+- Release 1.2 (the first build): the top's hold buffers rose from 3,209 to 3,654 cells (0.40 to
+  0.46 mW), against the target of no more than release 1.1's beyond what the spares explain;
+  traced to the top's placement of the operand staging registers (signoff/pending). The second
+  build holds 3,154.
+- Release 1.2: the tile's model against flat timing on three operand inputs (signoff/pending);
+  the second build's far port buffers at their pins meet the bar (2.5 ps).
+- The second build: the column's clock power goal, 1.4816 against 1.48 mW, fails its sign-off,
+  so it is not released; its mean clock at the port registers, 479.6 ps at SS, is above the
+  450 ps target that the first build met (signoff/pending). Its column release run was not run.
+- Trial (c1) of the first build, the configuration cone, missed setup by 136.9 ps at SS; it stays
+  in as a listed miss. The second build's (c1), a new patch from its netlist, passed ``frozen``
+  and ``slack``.
+- The column trials of the second build ran ``frozen`` and ``slack`` only, and flat slack through
+  their patched nets was not measured.
+- The column variant's ``frozen`` for a tile trial (a 'tool:' row in signoff/pending), tried again
+  with sign-off 1.6d: the same refusal.
 - DRC in every sign-off run covers a drawn share of the windows, as in release 1.1.

@@ -33,6 +33,18 @@ well: the top's hold buffers rose above release 1.1's; one of two resynthesized-
 setup; and the column variant of a tile change cannot run sign-off's `frozen` check
 (signoff/pending, below).
 
+A second build of release 1.2 (design commit 7564a08, run whole-7 from a fresh clone of commit
+318fcbb) holds the tile's far port buffers at their pins and leaves BUFx24 out of the tile's tree
+(runs/tile_port_buffers.rst). It closes both of those targets: `make views-timing` passed at both
+levels (tile model within 2.5 ps of flat timing on every port group), and the top holds 3,154 hold
+buffers (256.1 um2, 0.40 mW; release 1.1: 3,209). It is not released: the tile signed off (SIGNOFF
+PASS, 28 checks), but the column failed one goal, its clock group drawing 1.4816 mW against at
+most 1.48 mW (30 checks passed), and its top, placed again as release 1.1's, has the mean clock at
+the port registers back at 479.6 ps at SS against the 450 ps target and `casc_in` into tile 0 at
++2.2 ps (+0.8 ps in flat timing). Its own checks, views, views-check, views-cases and the tile's
+release run passed; the figures are in runs/release_1_2.rst, Second build. The HEAD of this
+repository builds the second build.
+
 | target | specification | measured (run whole-5, commit 04ceec9) |
 |---|---|---|
 | fabric clock | 850 MHz (1.176 ns), 35 ps setup and 8 ps hold uncertainty, 5% OCV | tile: setup +17.7 ps at SS, hold +9.6 ps at FF; column: setup +6.6 ps at SS (`casc_in[23]` into tile 0), hold +6.7 ps at FF (`casc_in[6]`); flat column: setup +5.9 ps at SS, hold +7.6 ps at FF |
@@ -83,6 +95,13 @@ each with its own `--out`.
 | 1.1 | 5ee683b | 0373c32 | whole-4 (runs/release_1_1.rst) |
 | 1.2 | 04ceec9 | the commit that holds this README | whole-5 (runs/release_1_2.rst) |
 
+The second build of release 1.2 (design commit 7564a08, records from 318fcbb, run whole-7) is not
+a release: its column failed the clock power goal (Status). On its databases the four trial
+patches went through the ECO stage again: the tile trial gave SIGNOFF PASS with `frozen` (its
+column variant failed only that goal, and `frozen`, as above), and the three top trials passed
+`frozen` and `slack` (`signoff run --only`), the configuration cone among them
+(runs/release_1_2.rst, Second build).
+
 Release 1.2 adds spare cells to the base layers of both levels and a metal-only ECO stage for
 each (doc/plan.rst, Spare cells). Each tile holds 24 pools and the top 20, each pool 19 cells: a
 scan flop on `scan_en` stitched into the chains, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22,
@@ -120,25 +139,34 @@ failing on a bad model. doc/integration.rst is the note for the engineer who pla
 
 ## Open items and known weaknesses
 
-- The tile's model reads `op_data[183]` up to 5.7 ps later than flat timing of the routed tile
-  (TT setup; 5.2 ps at SS, 5.0 ps on TT hold), and `op_data[178]` and `[184]` 5.3 and 5.0 ps
-  (TT setup), above the 5 ps bar (signoff/pending). Their port buffers were placed 75 to 78 um
-  inside the west edge, so that much M5 and M6 lies between pin and buffer; the likely cause is
-  that the model gives it as a lumped load on the pin, where flat timing sees it distributed. The three pins enter at 51.3 to 52.7 um,
-  the rows of spare pool 18 (9.8 to 11.8 um from the edge, 51.0 to 52.1 um up), which may have
-  moved the buffers; that was not shown. No attempt to hold the tile's port buffers at their pins
-  was made in this release.
-- The top's hold buffers rose from 3,209 to 3,654 cells (0.40 to 0.46 mW), which the spares do not
-  explain (signoff/pending). Release 1.1 rebuilt on the same machine gave 3,209 again, so the
-  change comes with release 1.2's layout: the top's routed wire fell from 247.7 to 165.3 mm, most
-  of it on the operand input nets, which now carry less delay to pad. Which placement decision
-  moved them was not traced, and no attempt to win the buffers back was made.
+- Release 1.2's tile model reads `op_data[183]` up to 5.7 ps later than flat timing of the routed
+  tile (TT setup; 5.2 ps at SS, 5.0 ps on TT hold), and `op_data[178]` and `[184]` 5.3 and 5.0 ps
+  (TT setup), above the 5 ps bar (signoff/pending). The cause is shown: their port buffers stood
+  75 to 78 um inside the west edge, and the model lumps that wire on the pin. The second build
+  holds the 34 far buffers at their pins and reads within 2.5 ps, but is not released.
+- Release 1.2's top holds 3,654 hold buffers against release 1.1's 3,209 (signoff/pending). The
+  top's timing-driven global placement, which reads the tile's views, put the operand staging
+  registers a mean 7.9 um from their pins (release 1.1: 27.6 um), so the operand inputs lost wire
+  delay that hold repair pads with cells. The second build's tile brought back a placement like
+  release 1.1's and 3,154 hold buffers; the top's placement, and with it the hold buffers, the
+  wire (165 or 255 mm), the clock tree and the clock arrival, follows small changes of the tile's
+  views, which no setting here holds steady.
+- The second build's column clock group drew 1.4816 mW against its goal of 1.48 mW; release 1.1's,
+  read again on its rebuilt layout, is 1.4632 mW and the top's spares draw 0.0179 mW, so it lies
+  0.0005 mW over release 1.1 plus its spares too (signoff/pending). No attempt to cut it was made.
+- The tile's power in the second build (10.161 mW, goal 10.19) depends on whether the repair at
+  global routing resizes the whole tile, which it does once the worst slack there falls under
+  about 1% of the period; moving all 259 port buffers put the tile 0.05 mW over its goal
+  (runs/tile_port_buffers.rst). A moved port buffer's wire counts in the tile's figure (0.031 mW in
+  the second build, scripts/port_net_power.tcl); before, the top's driver carried it.
 - The column variant of a tile change cannot run sign-off's `frozen`: the column's top is the
   release's own, and the check refuses to compare a layout with itself (signoff/pending, a
   'tool:' row). The tile variant's `frozen`, read by the column's `levels`, and a comparison of
-  the column's GDS outside the tile (scripts/gds_top_compare.py) stand in.
+  the column's GDS outside the tile (scripts/gds_top_compare.py) stand in. Tried again with
+  sign-off 1.6d: the same refusal.
 - The ECO stage maps each gate to the nearest free spare of its type, one gate at a time, and
-  does not time the result; only the sign-off variant does. Only one pool (spare_00, in the south
+  does not time the result; only the sign-off variant does. A gate whose nets reach no existing
+  cell goes by the spares of its neighbours placed before it (from commit aaf917c). Only one pool (spare_00, in the south
   band) lies within 40 um of the configuration registers and it holds one NOR2 of each threshold,
   so the configuration cone trial (c1), which needed two NOR2 gates, put one into the next pool
   72 um away and missed setup by 136.9 ps on an AHB-Lite input path. It stays in as a listed
