@@ -7,12 +7,22 @@
 
 gate eco_cone_0_invx2 INVx2_ASAP7_75t_L
 gate eco_cone_1_nor2x1 NOR2x1_ASAP7_75t_L
+gate eco_cone_2_nand2x1 NAND2x1_ASAP7_75t_R
+gate eco_cone_3_nor2x1 NOR2x1_ASAP7_75t_R
 net eco_cone_d
 net eco_cone_n1
-pin eco_cone_0_invx2 A @_12868_/Y
+net eco_cone_n2
+net eco_cone_n3
+pin eco_cone_0_invx2 A @load_slew10394/Y
 pin eco_cone_0_invx2 Y eco_cone_n1
-pin eco_cone_1_nor2x1 A @_12861_/Y
-pin eco_cone_1_nor2x1 B eco_cone_n1
-pin eco_cone_1_nor2x1 Y eco_cone_d
+pin eco_cone_1_nor2x1 A eco_cone_n1
+pin eco_cone_1_nor2x1 B @load_slew10855/Y
+pin eco_cone_1_nor2x1 Y eco_cone_n2
+pin eco_cone_2_nand2x1 A eco_cone_n2
+pin eco_cone_2_nand2x1 B @rebuffer4129/Y
+pin eco_cone_2_nand2x1 Y eco_cone_n3
+pin eco_cone_3_nor2x1 A eco_cone_n3
+pin eco_cone_3_nor2x1 B @load_slew8826/Y
+pin eco_cone_3_nor2x1 Y eco_cone_d
 pin u_config.coef_we\[6\]$_DFF_P_ D eco_cone_d
 open _12871_ Y
