@@ -79,8 +79,12 @@ tile-equiv: tile-placed-def
 flow-check-cases: tile-placed-def
 spare-cell-cases: tile-placed-def
 
+# Layout pictures of both levels (metal 2 to 6 for the tile, 2 to 7 for the column, tiles merged)
+# and the drop maps of the sign-off runs, which the own checks draw into build/own_checks
 picture:
 	python3 scripts/layout_picture.py $(TILE_RESULTS)/6_final.gds doc/figures/mac_tile.png
+	python3 scripts/layout_picture.py $(COLUMN_FINAL_GDS) doc/figures/mac_column.png --layers 20,30,40,50,60,70
+	$(foreach level,column tile,$(foreach rail,VDD VSS,cp build/own_checks/ir_$(level)/$(rail).ir.png doc/figures/ir_$(level)_$(rail).png &&)) true
 
 # Maps of the spare pools of both levels from their sign-off DEFs (doc/figures/spares_*.png)
 spare-pictures:
