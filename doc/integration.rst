@@ -30,18 +30,18 @@ blocks M1 to M7 only. M8 and M9 hold only power. The column uses no metal above 
 other supply.
 
 The maps of static drop under the power-virus workload are delivered with the views (ir/, at the
-workload's power and at 1.25 times it). The worst points in run whole-5, in % of 0.63 V:
+workload's power and at 1.25 times it). The worst points in run whole-8, in % of 0.63 V:
 
 ==============================  ==========  ==========  ==================
 level, rail                     workload    1.25 times  limit at 1.25 times
 ==============================  ==========  ==========  ==================
-column grid from bumps, VDD     0.62 %      0.77 %      3 % with the tile
-column grid from bumps, VSS     1.14 %      1.43 %      3 % with the tile
-tile from its pins, VDD         0.30 %      0.38 %      1.5 %
-tile from its pins, VSS         0.33 %      0.41 %      1.5 %
+column grid from bumps, VDD     0.54 %      0.68 %      3 % with the tile
+column grid from bumps, VSS     0.96 %      1.20 %      3 % with the tile
+tile from its pins, VDD         0.35 %      0.44 %      1.5 %
+tile from its pins, VSS         0.28 %      0.35 %      1.5 %
 ==============================  ==========  ==========  ==================
 
-The column's power under the workload is 89.3 mW at SS, each tile 10.14 mW of it. The column
+The column's power under the workload is 90.03 mW at SS, each tile 10.16 mW of it. The column
 grid's worst VSS point lies in the south-west corner, where the clock trunk's first repeater,
 tile 0's clock gate and its delay cell switch on every edge.
 
@@ -83,35 +83,35 @@ the same insertion delay, within 30 ps.
 =======  =======================  ========================  ==========================================
 corner   mean at port registers   reference, early to late  reference register
 =======  =======================  ========================  ==========================================
-SS       448.6 ps                 415.5 to 481.7 ps         ``u_result_staging_2`` ``res_data`` bit 10
-TT       342.3 ps                 319.4 to 365.2 ps         ``u_operand_staging_3`` ``op_data`` bit 79
-FF       281.9 ps                 262.9 to 300.8 ps         ``u_result_staging_7`` ``res_data`` bit 103
+SS       481.4 ps                 449.4 to 513.3 ps         ``u_operand_staging_1`` ``op_data`` bit 57
+TT       368.4 ps                 344.0 to 392.8 ps         ``u_operand_staging_2`` ``op_ctrl`` bit 0
+FF       304.2 ps                 284.3 to 324.1 ps         ``u_result_staging_4`` ``res_data`` bit 46
 =======  =======================  ========================  ==========================================
 
-These are from the column's views of run whole-5, measured from the ``fab_clk`` pin with no
+These are from the column's views of run whole-8, measured from the ``fab_clk`` pin with no
 driving cell on it (mac_column.insertion gives them with each build of the views). Sign-off,
-with a BUFx4 driving ``fab_clk``, measured a mean of 452.4 ps at SS.
+with a BUFx4 driving ``fab_clk``, measured a mean of 485.1 ps at SS.
 
 Change from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 did not change the clock, but the spare pools' layout moved the top's placement and
-tree, and the insertion delay moved by more than the 30 ps tolerance at SS, so a fabric balanced
-to release 1.1 must balance its port flip-flops again:
+Release 1.2 keeps the clock's structure. Its tree builder aims at a slower edge at the top's
+registers (45 ps at SS in place of 40 ps, for the clock power), and the spare pools moved the top's
+placement. The insertion delay lies within 3 ps of release 1.1's at every corner, inside the 30 ps
+tolerance, so a fabric balanced to release 1.1 needs no change:
 
 =======  ===================  ===================  ===================  ==========
 corner   release 1.0          release 1.1          release 1.2          change
 =======  ===================  ===================  ===================  ==========
-SS       532.0 ps             480.4 ps             448.6 ps             -31.8 ps
-TT       405.8 ps             366.4 ps             342.3 ps             -24.1 ps
-FF       333.7 ps             301.6 ps             281.9 ps             -19.7 ps
+SS       532.0 ps             480.4 ps             481.4 ps             +1.0 ps
+TT       405.8 ps             366.4 ps             368.4 ps             +2.0 ps
+FF       333.7 ps             301.6 ps             304.2 ps             +2.6 ps
 =======  ===================  ===================  ===================  ==========
 
-A fabric left at release 1.1's insertion would launch into the column about 32 ps late at SS,
-which costs the inputs setup, and capture from it late, which costs the outputs hold. The
-reference registers moved as well (release 1.1: ``u_operand_staging_2`` bit 8 at SS,
+The reference registers moved (release 1.1: ``u_operand_staging_2`` bit 8 at SS,
 ``u_operand_staging_4`` bit 129 at TT and ``u_operand_staging_7`` bit 95 at FF, all on
-``op_data``).
+``op_data``). Release 1.2's first build, run whole-5, which was not released, had the insertion
+31.8 ps earlier at SS.
 
 Resets
 ------
@@ -129,42 +129,44 @@ Scan
 There are 16 chains, all shifted on ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en``
 at 1, and ``fab_clk`` held low. Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile
 k/2 and then through the top's own flip-flops nearest that tile to ``scan_out[k]``. Every chain
-inverts, and the scan shift simulation of the routed netlists of run whole-5 gave these lengths:
+inverts, and the scan shift simulation of the routed netlists of run whole-8 gave these lengths:
 
 ======================  =============
 chains                  flip-flops
 ======================  =============
-0                       2,346
-1                       2,286
-2                       2,321
-4                       2,282
-6, 8, 10, 14            2,252 each
-12                      2,251
-3, 7, 11                2,189 each
-5                       2,190
+0                       2,279
+1                       2,299
+2                       2,259
+4                       2,274
+6, 8                    2,271 each
+10                      2,269
+12                      2,278
+14                      2,295
+3, 5, 11                2,189 each
+7                       2,190
 9                       2,188
 13                      2,191
 15                      2,198
 ======================  =============
 
-The 16 chains hold 35,828 flip-flops, every register of the column and the 212 spare flops
+The 16 chains hold 35,829 flip-flops, every register of the column and the 213 spare flops
 (below).
 
 Spare cells
 -----------
 
 From release 1.2 both levels carry spare cells for a change in the metal layers alone: 24 pools of
-19 cells in each tile and 20 in the top, 4,028 cells in all (456 a tile, 52.49 um2; 380 in the
-top, 43.74 um2). The interface does not change: no port was added, the outline, the pins and
+19 cells in each tile and 21 in the top, 4,047 cells in all (456 a tile, 52.49 um2; 399 in the
+top, 45.93 um2). The interface does not change: no port was added, the outline, the pins and
 their order are release 1.1's, and the tile's LEF abstract is byte for byte release 1.1's (rebuilt
 on the same machine). What changes for integration:
 
-- Instance count: the layout holds 4,028 more cells than release 1.1's (3,648 in the eight tiles,
-  380 in the top); the synthesized count (202,094) is unchanged. A spare flop is a scan flop on
-  the chains (212 in all); the chains' lengths are in the table above.
-- Power: the spares draw 0.18 mW under the virus workload (0.0204 mW in each tile and 0.0171 mW in
-  the top, nearly all of it the spare flops' clock pins); the column's power is 89.3 mW, against
-  90.4 mW in release 1.1, since the top's layout changed with the pools (runs/release_1_2.rst).
+- Instance count: the layout holds 4,047 spare cells that release 1.1's did not (3,648 in the
+  eight tiles, 399 in the top); the synthesized count (202,094) is unchanged. A spare flop is a
+  scan flop on the chains (213 in all); the chains' lengths are in the table above.
+- Power: the spares draw 0.18 mW under the virus workload (0.0204 mW in each tile and 0.0179 mW in
+  the top, nearly all of it the spare flops' clock pins); the column's power is 90.03 mW, against
+  90.38 mW in release 1.1, since the top's layout and clock tree changed (runs/release_1_2.rst).
 - Timing views: the column's models are built again from the new layout, with the insertion
   above.
 
@@ -179,7 +181,7 @@ Cascade between columns
 add up to 1,200 ps, more than a period, but inside the column a register sits at each end of
 the hop with only a port buffer before and after it. Timed through two instances of the
 column's Liberty model, with the 30 ps of clock arrival tolerance added to the uncertainty, the
-hop closes by 108.8 ps for setup at SS and 41.8 ps for hold at FF (run whole-5's views). Blocks of
+hop closes by 101.2 ps for setup at SS and 41.2 ps for hold at FF (run whole-8's views). Blocks of
 the lower column that only pass the chain on to the column above must have ``casc_en`` set.
 
 Views
@@ -194,14 +196,14 @@ routed column and the tile's model with flat timing of the routed tile, at SS, T
 
 The Liberty models carry the 5% derate in their setup and hold arcs but not in their delay
 arcs, so a top applies its own derate, which then falls on the delay arcs alone. Timed that
-way, with the reference arrivals above, the column's model lay within 1.4 ps of flat timing on
-the optimistic side on every port group at SS, TT and FF, and at most 3.6 ps on the pessimistic
-side (``ahb_in`` setup at SS), in run whole-5. The tile's model lay within 2.6 ps of flat timing
-of the tile either way on every port group at SS, TT and FF, setup and hold, but three inputs:
-``op_data[183]`` reads 5.2 ps (SS setup), 5.7 ps (TT setup) and 5.0 ps (TT hold) later than flat
-timing, and ``op_data[178]`` and ``op_data[184]`` 5.3 and 5.0 ps (TT setup), above the 5 ps bar of
-the check. Their port buffers sit 75 to 78 um inside the tile's west edge; the likely cause is
-that the model gives that wire as a lumped load on the pin. The column's sign-off and flat timing read the
+way, with the reference arrivals above, the column's model lay within 3.4 ps of flat timing on
+the optimistic side (``op_ctrl`` hold at TT) on every port group at SS, TT and FF, and at most
+8.0 ps on the pessimistic side (``ahb_in`` setup at SS), in run whole-8. The tile's model lay
+within 2.5 ps of flat timing of the tile either way on every port group at SS, TT and FF, setup
+and hold (``casc_out`` setup at FF). The far port buffers of the tile's west inputs stand at
+their pins, since the model gives a buffer's input wire only as a lumped load on the pin: with
+three of them 75 to 78 um inside the edge, release 1.2's first build read ``op_data[183]`` up to
+5.7 ps from flat timing. The column's sign-off and flat timing read the
 routed tile through this model and through the tile's netlist respectively, and the column's own
 model agrees with flat timing as above. The tile's setup and hold tables are timed in OpenSTA on
 the tile's netlist and parasitics, since the model writer follows no path through the full

@@ -264,9 +264,10 @@ extent, above the bound. That gives 24 pools, 456 cells and about 52 um2, agains
 estimate of about 20 pools. In the top the pools go first beside the control cells
 (``u_config`` and ``u_clock_control``, the AHB-Lite slave, configuration registers and clock gate
 enables in the south band), then along the strips, each next pool at the southernmost bin of
-2 um that is still out of reach, until every bin with cells is covered: 20 pools and 380 cells,
-against the first estimate of about 18 pools, since the strips beside the tiles are narrower
-than a diamond of 40 um.
+2 um that is still out of reach, until every bin with cells is covered: 20 pools and 380 cells
+in release 1.2's first build and 21 pools and 399 cells in its released build, whose top is
+placed differently, against the first estimate of about 18 pools, since the strips beside the
+tiles are narrower than a diamond of 40 um.
 
 Placement by the data flow. A change of function lands in control rather than in the
 multiplier arrays. In the top the control cells sit together in the south band, so the pools

@@ -336,6 +336,47 @@ trial2-b    aaf917c  frozen PASS, slack PASS      Top decode trial, ``--only fro
                                                   nets).
 trial2-c1   aaf917c  frozen PASS, slack PASS      Top configuration cone, regenerated (7 nets).
 trial2-c2   aaf917c  frozen PASS, slack PASS      Top drain counter cone of bit [0][1] (13 nets).
+cp0         81363c4  column flow and power only   whole-7's column again in a fresh clone on
+                                                  whole-7's tile, 3 threads: DEF byte for byte
+                                                  whole-7's, clock group 1.4816 mW
+                                                  (column_clock_slew.rst).
+cp1 to cp3  81363c4  column flow and power only   Leaf clusters up to 40 sinks in 60 um, a tree
+                                                  built without timing, and both: clock group
+                                                  1.5410, 1.5104 and 1.5306 mW. Not kept.
+cp6         81363c4  column flow and power only   Leaves may drive half their capacitance limit:
+                                                  cp0's DEF byte for byte. Not kept.
+cp4         81363c4  column PASS slack,           Slew aim 45 ps at the registers: clock group
+                     electrical, clocks; +3.8 /   1.4406 mW, top 90.03 mW, 2,992 hold buffers.
+                     +7.3                         Became commit f0ac8f2.
+cp5         81363c4  column PASS slack,           Slew aim 50 ps: clock group 1.4342 mW, worst
+                     electrical, clocks; +4.2 /   clock slew at TT 35.6 ps. Not kept.
+                     +6.7
+record-8    81363c4  column PARTIAL, 5 passed     ``--record --only
+                                                  placement,size,routing,power,slack`` on cp4's
+                                                  build: top cell area 2,440.4 to 2,302.7 um2,
+                                                  commit 916584c.
+whole-8a    f0ac8f2  stopped                      Whole run stopped three minutes in, in the tile's
+                                                  placement, once cp4's cell area showed that the
+                                                  column's record would fail.
+whole-8     916584c  both PASS, own checks PASS;  Release 1.2's whole run of record
+                     tile +21.8 / +8.2, column    (release_1_2.rst), 23:59 to 01:13 UTC; tile byte
+                     +3.8 / +7.3; flat +2.4 /     for byte whole-7's, column DEF byte for byte
+                     +7.3                         cp4's. views, views-check, views-timing and
+                                                  views-cases PASS.
+release-t8  916584c  SIGNOFF PASS mac_tile, 28    ``signoff run --release`` for the tile on
+                     passed                       whole-8's build, its own --out, 01:34 to 01:45
+                                                  UTC.
+release-c8  916584c  SIGNOFF PASS mac_column, 31  The same for the column, 01:45 to 02:27 UTC.
+                     passed
+trial3-a    916584c  SIGNOFF PASS mac_tile, 29    Tile trial on cp4's build (t8), frozen PASS, 5
+                     passed                       nets; column variant ``--only
+                                                  frozen,slack,levels``: slack and levels PASS,
+                                                  frozen refused (pending).
+trial3-b    916584c  frozen PASS, slack PASS      Top decode trial, ``--only frozen,slack`` (5
+                                                  nets).
+trial3-c1   916584c  frozen PASS, slack FAIL      Top configuration cone, regenerated from this
+                     -198.7 ps                    netlist into four gates (12 nets). A listed miss.
+trial3-c2   916584c  frozen PASS, slack PASS      Top drain counter cone of bit [0][1] (13 nets).
 ==========  =======  ===========================  =================================================
 
 Release 1.1 trials

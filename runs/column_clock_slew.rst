@@ -81,6 +81,9 @@ worst clock edge at the typical corner where it was (the limit is 60 ps) and the
 least as wide, and leaves room to the limit for the next layout. cp5's 50 ps saved another 6 uW
 for a 4.8 ps slower edge.
 
-Not done here: the trunk's own coupling (the router's detours on M7, 28 fF in whole-7) was not
-addressed; the whole sign-off and the project's own checks on this setting are the next whole run's
-(runs/README.rst).
+Run whole-8 (commit 916584c, release_1_2.rst) built this setting from a clean clone: its column's
+routed DEF is byte for byte cp4's, and it gave SIGNOFF PASS at both levels with the clock group
+at 1.4406 mW and the own checks passing (flat setup +2.4 ps at SS, hold +7.3 ps at FF).
+
+Not done here: the trunk's own coupling (the router's detours on M7, 28 fF of a net's coupling to
+itself in whole-7) was not addressed.

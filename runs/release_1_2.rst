@@ -5,11 +5,141 @@ Release 1.2 puts spare cells into the base layers of both levels and adds a meta
 for each (doc/plan.rst, Spare cells). The RTL, the testbenches, the outlines and the pin order are
 release 1.1's.
 
-Release 1.2 is the first build, run whole-5 (design commit 04ceec9), which passed sign-off at both
-levels and missed the tile model's 5 ps bar on three inputs. A second build (design commit
-7564a08, run whole-7) holds the tile's far port buffers at their pins and passes that bar, but
-missed the column's clock power goal by 0.0016 mW in sign-off, so it is recorded here and not
-released. The first build's records follow the second's.
+Release 1.2 is the third build, run whole-8 (commit 916584c; its flow change is commit
+f0ac8f2), which passed sign-off, the own checks, the views and the release bars at both levels.
+Two earlier builds of the same RTL are recorded here and were not released: the first (run whole-5,
+design commit 04ceec9) passed sign-off at both levels and missed the tile model's 5 ps bar on three
+inputs and the top's hold-buffer target; the second (run whole-7, design commit 7564a08) met both
+and missed the column's clock power goal by 0.0016 mW. The third build's records come first, then
+the second's and the first's.
+
+Third build: run whole-8
+------------------------
+
+The second build's column drew 1.4816 mW in its clock group against the goal of 1.48 mW.
+runs/column_clock_slew.rst gives the column runs on the second build's tile that found where that
+power goes and what cut it: the tree builder's slew aim at the top's registers, 45 ps at SS in
+place of the libraries' 40 ps (commit f0ac8f2), cut the clock group to 1.4406 mW on the second
+build's placement, the top to 90.03 mW and its hold buffers to 2,992. The top's cell area fell by
+5.6% with it (902 fewer load buffers), past the record's 2%, so ``--record --only
+placement,size,routing,power,slack`` on that run's build renewed the column's rows of
+runs/signoff.csv (commit 916584c). A first start of the whole run from f0ac8f2 was stopped three
+minutes in for that reason.
+
+Run whole-8 was ``make signoff NUM_CORES=8 COLUMN_THREADS=8 SIGNOFF_CORES=8`` from a fresh clone of
+commit 916584c, build/ linked to an empty folder under /var/cache and the lock folder beside the
+clone (23:59 to 01:13 UTC). Its tile is byte for byte the second build's (routed DEF and the three
+Liberty views), and its column's routed DEF byte for byte that of run cp4, on which the trials
+ran::
+
+    SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mac_column: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The own checks, within ``make signoff``, all passed::
+
+    flat_timing: PASS   (func SS setup +2.4 ps, FF hold +7.3 ps; shift FF hold +7.4 ps)
+    clock spread: func SS 52.6 ps (483.1 to 535.7 ps), FF 39.8 ps (305.7 to 345.5 ps)
+    scan_shift_sim: PASS, 16 chains, 35829 flops, 74576 bits compared
+    xprop_check: PASS; slvt_share: PASS; column floorplan: PASS
+    hold_buffers: mac_column 2992 hold buffers, 251.6 um2, 0.38 mW
+    hold_buffers: mac_column clock tree 210 buffers, 34.0 um2, 1.40 mW
+    spare_cells: mac_tile PASS: 24 pools, 456 cells, 52.49 um2, reach 17.47 um, 0.0204 mW
+    spare_cells: mac_column PASS: 21 pools, 399 cells, 45.93 um2, reach 38.91 um, 0.0179 mW
+
+``make views``, ``views-check``, ``views-timing`` and ``views-cases`` followed (01:13 to
+01:35 UTC) and passed. The tile's model lay within 2.5 ps of flat timing on every port group
+at SS, TT and FF (``casc_out`` FF setup), as in the second build; the column's within 3.4 ps
+optimistic (``op_ctrl`` TT hold) and 8.0 ps pessimistic (``ahb_in`` SS setup). The hop between
+two columns closes by +101.2 ps setup at SS and +41.2 ps hold at FF. The mean clock arrival at
+the port registers is 481.4 ps at SS, 368.4 ps at TT and 304.2 ps at FF, within 3 ps of release
+1.1's at each corner.
+
+``signoff run --release``, each level with its own --out, on the same build::
+
+    SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mac_column: 31 passed; not applicable: frozen, antenna, rebuilt
+
+(tile 01:34 to 01:45 UTC, column 01:45 to 02:27 UTC). The column's release run read the renewed
+record: power 90.032 mW, cell area 2,302.7 um2, wire 255.7 mm, setup +3.8 ps and hold +7.3 ps.
+
+The four builds side by side (sign-off's slacks, skews, power and wire; spread, drop, buffers and
+spares from the own checks; models and hop from the views):
+
+========================================  ==================  ==================  ==================  ==================
+item                                      release 1.1         first build         second build        release 1.2
+                                          (whole-4)           (whole-5)           (whole-7)           (whole-8)
+========================================  ==================  ==================  ==================  ==================
+tile setup SS / hold FF                   +22.5 / +5.1 ps     +17.7 / +9.6 ps     +21.8 / +8.2 ps     +21.8 / +8.2 ps
+column setup SS / hold FF                 +2.8 / +3.1 ps      +6.6 / +6.7 ps      +2.2 / +6.8 ps      +3.8 / +7.3 ps
+flat column setup SS / hold FF            +1.4 / +4.9 ps      +5.9 / +7.6 ps      +0.8 / +6.8 ps      +2.4 / +7.3 ps
+shift setup SS / hold FF, column          -                   -                   -                   +5,838 / +7.4 ps
+flat spread SS / FF                       39.5 / 23.9 ps      40.8 / 33.7 ps      50.0 / 31.2 ps      52.6 / 39.8 ps
+sign-off clock skew / port register       -                   28.9 / 16.5 ps      24.1 / 15.5 ps      32.5 / 18.4 ps
+skew, SS
+worst register clock slew, TT (limit 60   -                   -                   31.1 ps             30.8 ps
+ps)
+mean clock at port registers, SS (target  480.4 ps            448.6 ps: met       479.6 ps: open      481.4 ps: open
+450 ps)
+tile model against flat, worst            4.0 ps (TT not      5.7 ps: FAIL        2.5 ps: PASS        2.5 ps: PASS
+                                          compared)
+column model against flat, optimistic /   2.4 / 10.8 ps       1.4 / 3.6 ps        2.3 / 4.8 ps        3.4 / 8.0 ps
+pessimistic
+hop between columns, setup SS / hold FF   +107.1 / +39.6 ps   +108.8 / +41.8 ps   +99.0 / +42.5 ps    +101.2 / +41.2 ps
+top hold buffers                          3,209, 259.3 um2,   3,654, 290.5 um2,   3,154, 256.1 um2,   2,992, 251.6 um2,
+                                          0.40 mW             0.46 mW             0.40 mW             0.38 mW
+top clock buffers                         235, 1.42 mW        168, 1.40 mW        215, 1.44 mW        210, 1.40 mW
+clock power, column / tile (goals 1.48 /  1.46 / 1.31 mW      1.46 / 1.32 mW      1.4816 (FAIL) /     1.4406 / 1.290 mW
+1.33 mW)                                                                          1.290 mW
+power, column (goal 90.56 mW) / tile      90.38 / 10.17 mW    89.33 / 10.14 mW    90.20 / 10.161 mW   90.03 / 10.161 mW
+routed wire, top / tile                   247.7 / 126.0 mm    165.3 / 128.5 mm    255.4 / 127.8 mm    255.7 / 127.8 mm
+top cell area                             2,276.8 um2         2,272.0 um2         2,440.4 um2         2,302.7 um2
+spares, top: pools, cells, area, reach,   none                20, 380, 43.74      21, 399, 45.93      as the second
+power                                                         um2, 38.26 um,      um2, 38.91 um,      build
+                                                              0.0171 mW           0.0179 mW
+spares, tile                              none                24, 456, 52.49      as the first build  as the first build
+                                                              um2, 17.47 um,
+                                                              0.0204 mW
+column drop VDD / VSS (limit 1.8%)        0.696 / 1.052%      0.62 / 1.14%        0.62 / 1.08%        0.54 / 0.96%
+tile drop VDD / VSS (limit 0.6%)          0.319 / 0.286%      0.30 / 0.33%        0.35 / 0.28%        0.35 / 0.28%
+die area, tile / column                   7,114.6 / 67,230    7,114.6 / 67,230    7,114.6 / 67,230    7,114.6 / 67,230
+                                          um2                 um2                 um2                 um2
+========================================  ==================  ==================  ==================  ==================
+
+Trials on the third build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trials ran on run cp4's build (t8), whose routed DEFs of both levels are byte for byte
+whole-8's, from a clone of commit 916584c at 4 threads (23:59 to 00:34 UTC). ``make eco-cone``
+wrote the two cone patches again from that netlist with the settings in their files: the drain
+counter cone of bit [0][1] at depth 3 came out as committed, and the configuration cone of
+``u_config.coef_we[6]`` at depth 4 came out as four gates (an LVT INVx2 and NOR2, an RVT NAND2
+and NOR2) where the second build's netlist gave two; eco/column_config_cone.eco holds the new
+patch. The column trials were judged by ``signoff run --only frozen,slack`` (4 threads each); the
+tile trial's variant ran whole (its tile is the second build's, and its result equals run
+trial2-a's), and its column variant ran ``--only frozen,slack,levels``. Flat slack through the
+patched nets (``make eco-trial-slack``) was not measured on this build.
+
+===============================  ====================================================  ========================================
+trial                            result on release 1.2's databases                     changed wire and slack
+===============================  ====================================================  ========================================
+(a) tile, accumulator enable     ECO compare PASS, 5 nets (the patch's 5); SIGNOFF     tile setup +21.9 ps, hold +8.1 ps
+                                 PASS mac_tile, 29 passed, frozen among them           (release +21.8 and +8.2); column variant
+                                 (cells_added 0, nets_rerouted 5); column variant      setup +3.8 ps, hold +7.3 ps
+                                 ``--only frozen,slack,levels``: slack and levels
+                                 PASS, frozen refused by sign-off (pending)
+(b) top, AHB-Lite decode         ECO compare PASS, 5 nets; frozen PASS (cells_added    setup +3.8 ps, hold +7.3 ps (release
+                                 0, nets_rerouted 5), slack PASS                       +3.8 and +7.3)
+(c1) top, coef_we[6] cone        ECO compare PASS, 12 nets; frozen PASS (cells_added   a listed miss: four gates, the LVT NOR2
+                                 0, nets_rerouted 12); slack FAIL: setup -198.7 ps at  in spare_01 and the rest in spare_00
+                                 SS from ahb_hwdata[2] to u_config.coef_we[6]
+(c2) top, drain bit [0][1] cone  ECO compare PASS, 13 nets; frozen PASS (cells_added   five gates in spare_00; setup +3.8 ps,
+                                 0, nets_rerouted 13), slack PASS                      hold +7.3 ps
+===============================  ====================================================  ========================================
+
+The worst setup path of (a), (b) and (c2) is ``casc_in[10]`` into tile 0, as in the release, not
+a patched path. (c1)'s NOR2 of LVT went to spare_01, the free one nearest the cells on its nets,
+so the path runs from spare_00 to spare_01 and back; the ECO stage maps one gate at a time and
+does not time the result. It stays in as a listed miss, as the first build's (c1) does.
 
 Second build: run whole-7
 -------------------------
@@ -418,20 +548,19 @@ Tile trial, sign-off variant::
 Not run or not met
 ------------------
 
-- Release 1.2 (the first build): the top's hold buffers rose from 3,209 to 3,654 cells (0.40 to
-  0.46 mW), against the target of no more than release 1.1's beyond what the spares explain;
-  traced to the top's placement of the operand staging registers (signoff/pending). The second
-  build holds 3,154.
-- Release 1.2: the tile's model against flat timing on three operand inputs (signoff/pending);
-  the second build's far port buffers at their pins meet the bar (2.5 ps).
-- The second build: the column's clock power goal, 1.4816 against 1.48 mW, fails its sign-off,
-  so it is not released; its mean clock at the port registers, 479.6 ps at SS, is above the
-  450 ps target that the first build met (signoff/pending). Its column release run was not run.
-- Trial (c1) of the first build, the configuration cone, missed setup by 136.9 ps at SS; it stays
-  in as a listed miss. The second build's (c1), a new patch from its netlist, passed ``frozen``
-  and ``slack``.
-- The column trials of the second build ran ``frozen`` and ``slack`` only, and flat slack through
-  their patched nets was not measured.
+- Release 1.2 (the third build): the mean clock at the port registers, 481.4 ps at SS, stays above
+  the 450 ps target, open since release 1.1 (480.4 ps); the first build, not released, met it at
+  448.6 ps.
+- Trial (c1), the configuration cone, missed setup on both builds where it ran whole or with
+  ``slack``: by 136.9 ps on the first build's databases and by 198.7 ps on release 1.2's. It
+  stays in as a listed miss.
+- On release 1.2's databases the column trials ran ``frozen`` and ``slack`` only, the tile trial's
+  column variant ``frozen``, ``slack`` and ``levels``; the whole column variants ran on the first
+  build's databases. Flat slack through the patched nets was measured on the first build only.
 - The column variant's ``frozen`` for a tile trial (a 'tool:' row in signoff/pending), tried again
-  with sign-off 1.6d: the same refusal.
+  with sign-off 1.6d on release 1.2's databases: the same refusal.
+- The first build, not released: the top's hold buffers rose from 3,209 to 3,654 (0.40 to
+  0.46 mW), traced to the top's placement of the operand staging registers, and the tile's model
+  missed the 5 ps bar on three operand inputs. The second build, not released: the column's clock
+  power goal, 1.4816 against 1.48 mW; its column release run was not run.
 - DRC in every sign-off run covers a drawn share of the windows, as in release 1.1.
