@@ -372,11 +372,13 @@ trial3-a    916584c  SIGNOFF PASS mac_tile, 29    Tile trial on cp4's build (t8)
                      passed                       nets; column variant ``--only
                                                   frozen,slack,levels``: slack and levels PASS,
                                                   frozen refused (pending).
-trial3-b    916584c  frozen PASS, slack PASS      Top decode trial, ``--only frozen,slack`` (5
-                                                  nets).
+trial3-b    916584c  SIGNOFF PASS mac_column, 32  Top decode trial (5 nets): ``--only
+                     passed                       frozen,slack``, then the whole variant, 02:27 to
+                                                  03:11 UTC, frozen PASS.
 trial3-c1   916584c  frozen PASS, slack FAIL      Top configuration cone, regenerated from this
                      -198.7 ps                    netlist into four gates (12 nets). A listed miss.
-trial3-c2   916584c  frozen PASS, slack PASS      Top drain counter cone of bit [0][1] (13 nets).
+trial3-c2   916584c  SIGNOFF PASS mac_column, 32  Top drain counter cone of bit [0][1] (13 nets),
+                     passed                       the same, 03:11 to 03:52 UTC, frozen PASS.
 ==========  =======  ===========================  =================================================
 
 Release 1.1 trials

@@ -114,7 +114,9 @@ wrote the two cone patches again from that netlist with the settings in their fi
 counter cone of bit [0][1] at depth 3 came out as committed, and the configuration cone of
 ``u_config.coef_we[6]`` at depth 4 came out as four gates (an LVT INVx2 and NOR2, an RVT NAND2
 and NOR2) where the second build's netlist gave two; eco/column_config_cone.eco holds the new
-patch. The column trials were judged by ``signoff run --only frozen,slack`` (4 threads each); the
+patch. The column trials were judged first by ``signoff run --only frozen,slack`` (4 threads
+each), and (b) and (c2) then by their whole sign-off variants at 8 threads, one at a time, after
+whole-8's release runs (02:27 to 03:52 UTC); the
 tile trial's variant ran whole (its tile is the second build's, and its result equals run
 trial2-a's), and its column variant ran ``--only frozen,slack,levels``. Flat slack through the
 patched nets (``make eco-trial-slack``) was not measured on this build.
@@ -128,12 +130,14 @@ trial                            result on release 1.2's databases              
                                  ``--only frozen,slack,levels``: slack and levels
                                  PASS, frozen refused by sign-off (pending)
 (b) top, AHB-Lite decode         ECO compare PASS, 5 nets; frozen PASS (cells_added    setup +3.8 ps, hold +7.3 ps (release
-                                 0, nets_rerouted 5), slack PASS                       +3.8 and +7.3)
+                                 0, nets_rerouted 5), slack PASS; whole variant:       +3.8 and +7.3)
+                                 SIGNOFF PASS mac_column, 32 passed
 (c1) top, coef_we[6] cone        ECO compare PASS, 12 nets; frozen PASS (cells_added   a listed miss: four gates, the LVT NOR2
                                  0, nets_rerouted 12); slack FAIL: setup -198.7 ps at  in spare_01 and the rest in spare_00
                                  SS from ahb_hwdata[2] to u_config.coef_we[6]
 (c2) top, drain bit [0][1] cone  ECO compare PASS, 13 nets; frozen PASS (cells_added   five gates in spare_00; setup +3.8 ps,
-                                 0, nets_rerouted 13), slack PASS                      hold +7.3 ps
+                                 0, nets_rerouted 13), slack PASS; whole variant:      hold +7.3 ps
+                                 SIGNOFF PASS mac_column, 32 passed
 ===============================  ====================================================  ========================================
 
 The worst setup path of (a), (b) and (c2) is ``casc_in[10]`` into tile 0, as in the release, not
@@ -551,12 +555,12 @@ Not run or not met
 - Release 1.2 (the third build): the mean clock at the port registers, 481.4 ps at SS, stays above
   the 450 ps target, open since release 1.1 (480.4 ps); the first build, not released, met it at
   448.6 ps.
-- Trial (c1), the configuration cone, missed setup on both builds where it ran whole or with
-  ``slack``: by 136.9 ps on the first build's databases and by 198.7 ps on release 1.2's. It
+- Trial (c1), the configuration cone, missed setup by 136.9 ps on the first build's databases
+  and by 198.7 ps on release 1.2's, each time resynthesized from that build's netlist; on the
+  second build's, where the cone came out as two gates, it passed ``frozen`` and ``slack``. It
   stays in as a listed miss.
-- On release 1.2's databases the column trials ran ``frozen`` and ``slack`` only, the tile trial's
-  column variant ``frozen``, ``slack`` and ``levels``; the whole column variants ran on the first
-  build's databases. Flat slack through the patched nets was measured on the first build only.
+- On release 1.2's databases trial (c1) ran ``frozen`` and ``slack`` only, and the tile trial's
+  column variant ``frozen``, ``slack`` and ``levels``; (b) and (c2) ran whole. Flat slack through the patched nets was measured on the first build only.
 - The column variant's ``frozen`` for a tile trial (a 'tool:' row in signoff/pending), tried again
   with sign-off 1.6d on release 1.2's databases: the same refusal.
 - The first build, not released: the top's hold buffers rose from 3,209 to 3,654 (0.40 to

@@ -74,8 +74,8 @@ The targets of release 1.2, against release 1.1 (run whole-4, commit 5ee683b):
 | top hold buffers (no more than release 1.1's) | 3,209 cells, 259.3 um2, 0.40 mW | 2,992 cells, 251.6 um2, 0.38 mW |
 | top clock buffers | 235, 1.42 mW | 210, 1.40 mW |
 | mean clock arrival at the port registers, SS (at most 450 ps) | 480.4 ps, open | 481.4 ps, open (views; sign-off with a driving cell 485.1 ps) |
-| tile and column models against flat timing, SS, TT and FF (within 5 ps) | within 4.0 ps at SS and FF; TT not compared | tile model within 2.5 ps on every group; column model within 3.4 ps optimistic and 8.0 ps pessimistic |
-| metal-only trials, SIGNOFF PASS with `frozen` | - | first build: (a) tile PASS, 29 checks; (b) top decode PASS, 32; (c1) configuration cone FAIL, setup -136.9 ps, `frozen` PASS (a listed miss); (c2) drain counter cone PASS, 32. Third build, on its databases: (a) tile PASS, 29 checks, its column variant `slack` and `levels` PASS with `frozen` refused by sign-off; (b) and (c2) `frozen` and `slack` PASS; (c1), resynthesized from this netlist, `frozen` PASS and setup -198.7 ps (a listed miss) |
+| tile and column models against flat timing, SS, TT and FF (within 5 ps) | within 4.0 ps at SS and FF; TT not compared | tile model within 2.5 ps on every group; column model within 3.4 ps optimistic (the bar counts that side) and 8.0 ps pessimistic |
+| metal-only trials, SIGNOFF PASS with `frozen` | - | first build: (a) tile PASS, 29 checks; (b) top decode PASS, 32; (c1) configuration cone FAIL, setup -136.9 ps, `frozen` PASS (a listed miss); (c2) drain counter cone PASS, 32. Third build, on its databases: (a) tile PASS, 29 checks, its column variant `slack` and `levels` PASS with `frozen` refused by sign-off; (b) top decode PASS, 32 checks, `frozen` among them; (c2) drain counter cone PASS, 32; (c1), resynthesized from this netlist, `frozen` PASS and setup -198.7 ps (a listed miss) |
 
 ## Releases
 
@@ -156,18 +156,19 @@ failing on a bad model. doc/integration.rst is the note for the engineer who pla
   'tool:' row). The tile variant's `frozen`, read by the column's `levels`, and a comparison of
   the column's GDS outside the tile (scripts/gds_top_compare.py) stand in. Tried again with
   sign-off 1.6d on release 1.2's databases: the same refusal.
-- The ECO stage maps each gate to the nearest free spare of its type, one gate at a time, and
-  does not time the result; only the sign-off variant does. A gate whose nets reach no existing
-  cell goes by the spares of its neighbours placed before it (from commit aaf917c). Only one pool
+- The ECO stage maps each gate to the nearest free spare of its type, one gate at a time, and does
+  not time the result; only the sign-off variant does. A gate whose nets reach no existing cell
+  goes by the spares of its neighbours placed before it (from commit aaf917c). Only one pool
   (spare_00, in the south band) lies within 40 um of the configuration registers, and it holds one
-  cell of each type. The configuration cone trial (c1) missed setup on an AHB-Lite input path in
-  both builds that it ran on: in the first by 136.9 ps, where its second NOR2 went to the next pool
-  72 um away; in release 1.2's, resynthesized from that netlist into four gates, by 198.7 ps,
-  where the NOR2 of LVT went to spare_01, the free one nearest the cells on its nets, and the path runs from
-  spare_00 to spare_01 and back. It stays in as a listed miss; the drain counter cone (c2), which
-  fits one pool, was run beside it.
-- Release 1.2's column trials ran sign-off's `frozen` and `slack` only on release 1.2's databases;
-  the whole sign-off variants of the trials ran on the first build's databases.
+  cell of each type. The configuration cone trial (c1) missed setup on an AHB-Lite input path on
+  the first build's databases by 136.9 ps, where its second NOR2 went to the next pool 72 um away,
+  and on release 1.2's by 198.7 ps, resynthesized from that netlist into four gates, where the NOR2
+  of LVT went to spare_01, the free one nearest the cells on its nets, and the path runs from
+  spare_00 to spare_01 and back. On the second build's databases its netlist gave a cone of two
+  gates, which passed `frozen` and `slack`. It stays in as a listed miss; the drain counter cone
+  (c2), which fits one pool, was run beside it.
+- On release 1.2's databases the configuration cone trial (c1) ran sign-off's `frozen` and `slack`
+  only, and the tile trial's column variant `frozen`, `slack` and `levels`; (b) and (c2) ran whole.
 - The tile's 24 pools and the top's 21 are more than the plan's first estimate of 20 and 18:
   reach set them (doc/plan.rst).
 - The cascade inputs into tile 0 close by 3.8 ps at sign-off and 2.4 ps in flat timing; hold at
