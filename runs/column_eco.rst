@@ -14,8 +14,8 @@ database unchanged. Otherwise it takes out each delay cell or buffer on a failin
 endpoints keep 8 ps of hold at the fast corner once the cell's delay is gone, except a buffer
 that meets a port. Each such port buffer on a failing path takes the drive and threshold
 (BUFx4f to BUFx12f, RVT or LVT) that gives its path the most setup slack while hold keeps the
-same 8 ps. Sizing of the cells left on those paths follows (``repair_timing -setup -few_cells``
-with the same hold margin). New and resized cells are legalised with the others locked. Each
+same 8 ps. Sizing of the cells left on those paths follows (setup repair limited to a
+few cells, with the same hold margin). New and resized cells are legalised with the others locked. Each
 net whose pins changed or moved loses its wire, and incremental global routing, detailed
 routing, fill and the supply connections follow. The result is the 6_1_fill stage of the flow
 variant ``eco``, from which the flow's own final report writes the database, DEF and netlist,

@@ -27,6 +27,20 @@ COLUMN_DONT_USE = *DFFHQx4* *DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* DFFASRH
 
 COLUMN_NETLIST = $(COLUMN_BUILD)/synth/mac_column.v
 
+# laypnr's tree builder for the register branches (CTS_ARGS). -max_skew 20 bounds the skew that it
+# would otherwise spend on timing; -no_tree_balance keeps a branch from waiting for a later one to
+# spare hold cells, since column_cts_post.tcl sets each branch's delay to its tile's registers.
+# -max_slew 45 aims the branches at 45 ps of clock slew at the slow corner rather than the
+# libraries' 40 ps, so that a leaf drives its registers with a smaller cell. Sign-off's limit is
+# 60 ps at the typical corner, where the worst register clock pin read 30.8 ps with it (31.1 ps
+# before). On the placement of run whole-7 the clock group fell from 1.482 to 1.441 mW with 45 ps,
+# the top from 90.20 to 90.03 mW, and hold buffers from 3,154 to 2,992 (runs/column_clock_slew.rst).
+COLUMN_CTS_ARGS = -max_skew 20 -no_tree_balance -max_slew 45 -buf_list {$(foreach c,BUFx4 BUFx6f BUFx8 \
+  BUFx10 BUFx12f BUFx16f BUFx24 INVx4 INVx6 INVx8 INVx11 INVx13,$(c)_ASAP7_75t_L)}
+
+# laypnr's setup repair in the column's ECO stage (flow/scripts/column_eco.tcl) touches few cells
+COLUMN_ECO_REPAIR_ARGS = -few_cells
+
 .PHONY: column-synth column-import column-floorplan column-place column-place-repair column-cts column-grt \
   column-route column-final column-eco column-sources column-views
 column-synth: $(COLUMN_NETLIST)
@@ -53,7 +67,8 @@ COLUMN_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/mac_
   SYNTH_NETLIST_FILES=$(CURDIR)/$(COLUMN_NETLIST) DONT_USE_CELLS="$(COLUMN_DONT_USE)" \
   COLUMN_TILE_LEF=$(abspath $(COLUMN_TILE_LEF)) \
   COLUMN_TILE_SS=$(abspath $(COLUMN_TILE_SS)) COLUMN_TILE_FF=$(abspath $(COLUMN_TILE_FF)) \
-  COLUMN_TILE_GDS=$(abspath $(COLUMN_TILE_GDS))
+  COLUMN_TILE_GDS=$(abspath $(COLUMN_TILE_GDS)) \
+  CTS_ARGS='$(COLUMN_CTS_ARGS)' COLUMN_ECO_REPAIR_ARGS='$(COLUMN_ECO_REPAIR_ARGS)'
 
 column-import: $(COLUMN_RESULTS)/1_synth.odb
 $(COLUMN_RESULTS)/1_synth.odb: $(COLUMN_NETLIST) constraints/mac_column_flow.sdc

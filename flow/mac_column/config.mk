@@ -75,13 +75,8 @@ export COLUMN_RISE_REPEATERS  = 1
 export COLUMN_GATE_MASTER     = ICGx5_ASAP7_75t_L
 export COLUMN_MUX_MASTER      = AO22x2_ASAP7_75t_L
 export PRE_CTS_TCL            = $(COLUMN_ROOT)/flow/scripts/column_clock_trunk.tcl
-# The register branches aim at 45 ps of clock slew at the slow corner rather than the libraries'
-# 40 ps, so that a leaf drives its registers with a smaller cell. Sign-off's limit is 60 ps at the
-# typical corner, where the worst register clock pin read 30.8 ps with it (31.1 ps before). On the
-# placement of run whole-7 the clock group fell from 1.482 to 1.441 mW with 45 ps,
-# the top from 90.20 to 90.03 mW, and hold buffers from 3,154 to 2,992 (runs/column_clock_slew.rst).
-export CTS_ARGS               = -max_skew 20 -no_tree_balance -max_slew 45 -buf_list {$(foreach c,BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f \
-  BUFx16f BUFx24 INVx4 INVx6 INVx8 INVx11 INVx13,$(c)_ASAP7_75t_L)}
+# The tree builder's options (skew bound, slew aim, buffer list) are the router's own and come
+# from its make include, tools/column.mk (COLUMN_CTS_ARGS).
 export POST_CTS_TCL           = $(COLUMN_ROOT)/flow/scripts/column_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -147,8 +147,9 @@ foreach name [lsort -unique $sized] {
 }
 
 # Sizing on the failing paths alone, with the hold margin kept. The extracted parasitics stay in
-# use, since the global routing estimate reads the column twice as many misses as extraction.
-repair_timing -setup -few_cells -skip_pin_swap -hold_margin $hold_keep
+# use, since the global routing estimate reads the column twice as many misses as extraction. The
+# router's own option that keeps the repair to few cells comes from tools/column.mk.
+repair_timing -setup -skip_pin_swap -hold_margin $hold_keep {*}$::env(COLUMN_ECO_REPAIR_ARGS)
 
 # Hold floor, endpoint by endpoint. The candidates run from the smallest delay up, since a
 # cascade input may have little setup to give: HB1 alone takes about 30 ps at the slow corner.
