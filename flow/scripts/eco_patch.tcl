@@ -114,9 +114,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each gate goes where the existing cells on its nets are. A gate whose nets reach no existing
-# cell (inside a resynthesized cone) goes where the spares already chosen for the gates on its
-# nets are; the gates are taken in the patch's order, so such a gate must follow a neighbour.
+# A patch that replaces cells (open statements) puts its gates where those cells are: the placer
+# put the replaced cone by its loads, and the cone's input nets already reach there, driven by
+# cells sized for that wire. Gates taken by the cells on their own nets instead went by the far
+# drivers of the cone's inputs: on release 1.2's databases the configuration cone's four gates
+# went to the two pools 80 um and 7 um from its register, and its path ran between them three
+# times (setup -198.7 ps at sign-off).
+set replaced_xs {}
+set replaced_ys {}
+foreach entry $opens {
+  set inst [$block findInst [lindex $entry 0]]
+  if {$inst eq "NULL"} { error "eco_patch: no instance [lindex $entry 0]" }
+  lassign [eco_centre $inst] x y
+  lappend replaced_xs $x
+  lappend replaced_ys $y
+}
+
+# Otherwise each gate goes where the existing cells on its nets are. A gate whose nets reach no
+# existing cell (inside a resynthesized cone) goes where the spares already chosen for the gates
+# on its nets are; the gates are taken in the patch's order, so such a gate must follow a neighbour.
 set failures {}
 set mapping [dict create]
 set used {}
@@ -155,6 +171,10 @@ dict for {gate master} $gates {
   if {![llength $xs]} {
     set xs $neighbour_xs
     set ys $neighbour_ys
+  }
+  if {[llength $replaced_xs]} {
+    set xs $replaced_xs
+    set ys $replaced_ys
   }
   if {![llength $xs]} {
     error "eco_patch: gate $gate touches no existing cell and no gate placed before it to place it by"
