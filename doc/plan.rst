@@ -292,7 +292,10 @@ is either a hand-written list of connections (``gate``, ``net``, ``pin``, ``open
 combinational types (``make eco-cone``), proved equal to the cone it replaces before the patch is
 written. It maps each new gate onto the nearest free spare of its type within reach, fails with
 the list of gates that have none, clears the spare's dont_touch, reconnects the pins and leaves
-replaced cells in place with their outputs open. It then routes the changed nets only, in a
+replaced cells in place with their outputs open. Nearest counts from the cells that the patch
+replaces (its ``open`` lines), where the placer put the old cone by its loads and the cone's
+input nets already reach; a patch that replaces none counts from the existing cells on each
+gate's nets, and a gate inside a new cone from the gates placed before it. It then routes the changed nets only, in a
 session from the patched DEF in which every other net is held as special wiring, splices their
 wiring into the patched DEF and compares the result with the release: the nets whose wiring
 differs must be exactly the patch's changed nets. The variant is judged by the full sign-off plus

@@ -1,8 +1,9 @@
 # The release column with a changed tile: the tile's metal-only variant $tile_change, its views and
 # its own sign-off run, in the column's release layout, judged against the release database. The
-# column's top is the release's own (tools/eco.mk, column-with-tile-eco), so its frozen check
-# compares a layout with itself, which sign-off refuses (signoff/pending); the tile's run, which
-# levels reads, holds the tile's frozen check.
+# column's top is the release's own (tools/eco.mk, column-with-tile-eco), byte for byte, and
+# sign-off refuses a start that is the final layout's own file, so frozen starts from the database
+# that the release column's sign-off run read from that DEF (its layout/final.odb). Frozen sees the
+# tile as one cell; the tile's run, which levels reads, holds the tile's own frozen check.
 include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml"]
 name = "mac_column"
 
@@ -11,7 +12,7 @@ design = "design.json"
 tile_change = "base"
 tile_views = "build/mac_tile/views"
 tile_report = "build/signoff/mac_tile/report.json"
-release = "build/mac_column/orfs/results/asap7/mac_column/eco"
+release_run = "build/signoff/mac_column"
 
 [files]
 synth = "build/mac_column/synth/mac_column.v"
@@ -26,6 +27,6 @@ lib = { slow = "$tile_views/mac_tile_SS.lib", typical = "$tile_views/mac_tile_TT
 report = "$tile_report"
 
 [frozen]
-start = "$release/6_final.def"
+start = "$release_run/layout/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a change after the masks may touch the routing layers only"
