@@ -32,11 +32,11 @@ run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(
 
 .PHONY: test print-test-steps fp-cases rtl-list xprop bench-tile bench-column early-tile early-column \
         tile-placed-def tile-floorplan-check tile-equiv signoff signoff-tile signoff-column \
-        own-checks views views-check views-timing case-read-views case-model-timing case-tile-model-timing views-cases \
+        own-checks views views-check views-timing case-read-views case-view-corners case-model-timing case-tile-model-timing views-cases \
         picture spare-pictures clean
 
 TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-scan-hold case-scan-negedge case-slvt case-ir-maps case-hold-buffers \
-  eco-check-cases eco-cone-cases case-read-views bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check case-spare-cells case-spare-cells-faults case-eco-patch-reach \
+  eco-check-cases eco-cone-cases case-read-views case-view-corners bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check case-spare-cells case-spare-cells-faults case-eco-patch-reach \
   tile-equiv early-tile early-column
 
 test: $(TEST_STEPS)
@@ -232,6 +232,8 @@ views-check:
 	python3 scripts/read_views.py --top mac_tile --lef $(HANDOFF)/mac_tile.lef --outline 119.232 59.67 \
 	  --lib $(HANDOFF)/mac_tile_SS.lib $(HANDOFF)/mac_tile_TT.lib $(HANDOFF)/mac_tile_FF.lib \
 	  --pins $(HANDOFF)/mac_tile.pins --work build/views/read_tile
+	$(foreach level,mac_column mac_tile,python3 scripts/view_corners.py --label $(level) \
+	  --ss $(HANDOFF)/$(level)_SS.lib --tt $(HANDOFF)/$(level)_TT.lib --ff $(HANDOFF)/$(level)_FF.lib &&) true
 
 TILE_MODEL_INPUTS = --netlist $(TILE_OUT)/layout/final.v --spef '$(TILE_OUT)/parasitics/{corner}.spef' \
   --sdc func=constraints/mac_tile_func.sdc --sdc shift=constraints/mac_tile_shift.sdc
@@ -245,6 +247,11 @@ views-timing:
 case-read-views:
 	$(call expect_failure,$@,python3 scripts/read_views.py --lef tests/cases/views/pin_moved.lef --outline 10 20 \
 	  --supply-layers M8 M9 --free-layers M8 M9 --pins tests/cases/views/pin_moved.pins --work $(CASE_LOG)/views,at 4 um along the south edge in the pin order)
+
+# Views whose FF clock-to-output is the SS one, as from a session with several corners loaded
+case-view-corners:
+	$(call expect_failure,$@,python3 scripts/view_corners.py --label case --ss tests/cases/views/corners_SS.lib \
+	  --tt tests/cases/views/corners_TT.lib --ff tests/cases/views/corners_FF.lib,FAIL. 2 of 2 clock-to-output arcs)
 
 case-model-timing:
 	$(call expect_failure,$@,python3 scripts/model_timing.py --model '$(HANDOFF)/mac_column_{corner}.lib' \
