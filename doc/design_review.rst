@@ -251,7 +251,9 @@ covers it.
        types, proved equal to the cone it replaces, and the ECO stage fails with a list when a
        type has no free spare within reach.
      - the trials of two resynthesized cones in the top (runs/release_1_2.rst: the first missed
-       setup by 136.9 ps when its second NOR2 went to a pool 72 um away, the second passed);
+       setup by 136.9 ps and, on release 1.2's databases, by 198.7 ps, when its gates went by
+       the far drivers of its inputs into two pools; counted from the cell that it replaces it
+       passed there with ``frozen``, run trial4-c1; the second passed);
        ``make eco-cone-cases`` (a foreign type, too many gates of a type, a swapped gate) and ``make
        case-eco-patch-reach`` (no spare within reach), both in ``make test``
    * - S4
@@ -262,7 +264,9 @@ covers it.
      - A tile change is accepted only when a column variant that reads the changed tile's GDS
        and views passes too, with ``frozen`` against the release column and ``levels`` on the
        tile's variant run.
-     - the column variant run of the tile trial (runs/release_1_2.rst)
+     - the column variant run of the tile trial (runs/release_1_2.rst): SIGNOFF PASS with
+       ``frozen`` against the release column's sign-off database and ``levels`` on the tile's
+       variant run (run trial4-a)
    * - S5
      - The router moves neighbours and clock trunks whatever their wire type, and ``frozen``
        does not compare wires; the top trial's net lies beside the clock mux and the trunk's

@@ -379,6 +379,26 @@ trial3-c1   916584c  frozen PASS, slack FAIL      Top configuration cone, regene
                      -198.7 ps                    netlist into four gates (12 nets). A listed miss.
 trial3-c2   916584c  SIGNOFF PASS mac_column, 32  Top drain counter cone of bit [0][1] (13 nets),
                      passed                       the same, 03:11 to 03:52 UTC, frozen PASS.
+v9          41d1afc  column flow only             The column rebuilt from synthesis at 8 threads on
+                                                  the release tile after the router's options moved
+                                                  to tools/: 4_cts.odb, base and ECO 6_final.def
+                                                  and the ECO netlist byte for byte whole-8's.
+trial4-a    7b79be4  SIGNOFF PASS mac_column, 32  Tile trial's column variant on t8 (release 1.2's
+                     passed                       databases), frozen from the release column's
+                                                  sign-off database: 0 changes, nets_rerouted 0;
+                                                  levels PASS. 04:45 to 05:29 UTC.
+trial4-c1q  6e8c569  frozen PASS, slack PASS      Configuration cone with the ECO stage's reference
+                     +2.3 / +5.0                  for a replaced cone: four gates in spare_02, 11
+                                                  nets, --only frozen,slack at 4 threads.
+trial4-c1   6e8c569  SIGNOFF PASS mac_column, 32  The same, whole variant at 8 threads, 05:29 to
+                     passed                       06:07 UTC, frozen among them (nets_rerouted 11),
+                                                  90.039 mW.
+trial4-fs   6e8c569  flat, every patched path     make eco-trial-slack for (a), (b) and (c2) on t9:
+                     met                          setup +399.0 / +47.5 / +191.8 ps, hold +21.3 /
+                                                  +34.7 / +45.1 ps.
+trial4-fs1  6e8c569  flat, every patched path     The same for (c1): setup +52.8 ps (release
+                     met                          +104.9), hold +72.9 ps (+57.7); the cone's own
+                                                  paths +145.9 / +103.4 ps.
 ==========  =======  ===========================  =================================================
 
 Release 1.1 trials

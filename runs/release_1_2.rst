@@ -145,6 +145,72 @@ a patched path. (c1)'s NOR2 of LVT went to spare_01, the free one nearest the ce
 so the path runs from spare_00 to spare_01 and back; the ECO stage maps one gate at a time and
 does not time the result. It stays in as a listed miss, as the first build's (c1) does.
 
+Trials on the third build, after the release records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four changes followed release 1.2's records (commit 0cc193b). None touches the release's RTL,
+layouts or sign-off configuration, and the runs below used release 1.2's databases: t8, whose
+routed DEFs are byte for byte whole-8's, with whole-8's column sign-off run linked in as
+build/signoff/mac_column, and t9, a clone of commit 6e8c569 on the same build.
+
+**Column variant of the tile trial, with frozen (run trial4-a).** Sign-off refused this
+variant's ``frozen`` because its start, the release column's DEF, was byte for byte the
+variant's final layout. signoff/mac_column_tile_eco.toml now starts ``frozen`` from the
+database that the release column's sign-off run read from that DEF
+(build/signoff/mac_column/layout/final.odb; commit 7b79be4). The whole variant, at 8 threads
+(04:45 to 05:29 UTC): SIGNOFF PASS mac_column, 32 passed, ``frozen`` 4 of 4 (0 changes in
+base_layers, pins, pin_order and outline; cells_added 0, nets_rerouted 0), ``levels`` PASS on
+the tile variant's run, setup +3.8 ps, hold +7.3 ps, 90.033 mW. The check sees the tile as one
+cell: the inside of the tile is the tile variant's own ``frozen`` (trial3-a), and
+scripts/gds_top_compare.py still compares the column's GDS outside the tile. The 'tool:' row
+left signoff/pending.
+
+**The ECO stage's reference for a replaced cone, and trial (c1) again (runs trial4-c1q,
+trial4-c1).** The stage took each gate by the existing cells on its nets. For a resynthesized
+cone those are the far drivers of its inputs: ``u_config.coef_we[6]`` sits at x = 4.6 um, its
+inputs come from buffers at x = 51 to 107 um, and the four gates went to spare_00 (x = 84 um)
+and spare_01 (x = 12 um), so the path crossed between them three times. The old cone's last gate
+(``_12871_``, the one the patch opens) sat beside the register, where the placer put it and
+where the cone's input nets already reach, driven by buffers sized for that wire. Since commit
+6e8c569 a patch with ``open`` lines counts nearest from the cells that it opens. All four gates
+then take spare_02, 6.1 to 6.8 um from the register (11 nets rerouted, exactly the list).
+``--only frozen,slack`` at 4 threads: frozen PASS, slack PASS, setup +2.3 ps and hold +5.0 ps,
+on the release's worst paths (``casc_in[10]`` into tile 0 at SS, ``op_data[91]`` at FF; release
++3.8 and +7.3 ps). The patch's new wires pass the clock trunk's root buffer in the south-west
+corner and add 0.98 fF to its output net (18.68 to 19.66 fF at SS), which makes the clock there
+1.4 ps later; the port budgets count from the clock at the registers and move with it. The whole variant at 8 threads, after trial4-a (05:29 to 06:07
+UTC): SIGNOFF PASS mac_column, 32 passed, ``frozen`` among them (cells_added 0, nets_rerouted
+11), 90.039 mW.
+The decode and tile trials (no ``open`` lines) and the drain counter cone (its opened gate lies
+by the same pool) gave byte-identical final DEFs under the new rule, so their runs stand.
+
+**Flat slack through the patched nets (runs trial4-fs, trial4-fs1).**
+``make eco-trial-slack`` on t9 times every path through each trial's changed nets in flat timing
+of the column (the trial's sign-off netlists and parasitics; a tile trial's with the release
+column's), and through the nets that the release holds in the release's:
+
+==================================  =====================  =====================
+trial                               setup at SS, trial     hold at FF, trial
+                                    (release)              (release)
+==================================  =====================  =====================
+(a) tile, accumulator enable        +399.0 ps (+460.5)     +21.3 ps (+14.9)
+(b) top, AHB-Lite decode            +47.5 ps (+192.5)      +34.7 ps (+18.0)
+(c1) top, coef_we[6] cone           +52.8 ps (+104.9)      +72.9 ps (+57.7)
+(c2) top, drain bit [0][1] cone     +191.8 ps (+227.0)     +45.1 ps (+23.4)
+==================================  =====================  =====================
+
+(c1)'s worst patched path runs from ``ahb_hwdata[2]`` through its input buffer's net, which now
+reaches spare_02 as well, to ``u_config.coef_we[2]``; the cone's own paths into
+``u_config.coef_we[6]`` have +145.9 ps of setup and +103.4 ps of hold. (b)'s worst patched path
+runs from ``u_config.data_block`` through the spare NAND2 and inverter in spare_00, 31 to 33 um
+from the nets' cells, to ``ahb_hrdata[6]`` and its 500 ps output budget.
+
+**The router's own options moved to tools/ (run v9).** The column's tree builder options and the
+ECO stage's repair option are the router's own; they moved from flow/mac_column/config.mk and
+flow/scripts/column_eco.tcl into tools/column.mk (commit 41d1afc). Run v9 rebuilt the column from
+synthesis at 8 threads on the release tile: 4_cts.odb, the base and ECO 6_final.def and the ECO
+netlist came out byte for byte whole-8's.
+
 Second build: run whole-7
 -------------------------
 
@@ -554,15 +620,15 @@ Not run or not met
 
 - Release 1.2 (the third build): the mean clock at the port registers, 481.4 ps at SS, stays above
   the 450 ps target, open since release 1.1 (480.4 ps); the first build, not released, met it at
-  448.6 ps.
+  448.6 ps. It stands in signoff/pending.
 - Trial (c1), the configuration cone, missed setup by 136.9 ps on the first build's databases
-  and by 198.7 ps on release 1.2's, each time resynthesized from that build's netlist; on the
-  second build's, where the cone came out as two gates, it passed ``frozen`` and ``slack``. It
-  stays in as a listed miss.
-- On release 1.2's databases trial (c1) ran ``frozen`` and ``slack`` only, and the tile trial's
-  column variant ``frozen``, ``slack`` and ``levels``; (b) and (c2) ran whole. Flat slack through the patched nets was measured on the first build only.
-- The column variant's ``frozen`` for a tile trial (a 'tool:' row in signoff/pending), tried again
-  with sign-off 1.6d on release 1.2's databases: the same refusal.
+  and by 198.7 ps on release 1.2's, each time resynthesized from that build's netlist and mapped
+  by the ECO stage's first rule; on the second build's, where the cone came out as two gates, it
+  passed ``frozen`` and ``slack``. Both misses stay listed. With the stage's reference for a
+  replaced cone (commit 6e8c569) the same patch gave SIGNOFF PASS on release 1.2's databases
+  (run trial4-c1).
+- Flat slack through the patched nets was measured on the first build and, after the release
+  records, on the third (runs trial4-fs, trial4-fs1); not on the second.
 - The first build, not released: the top's hold buffers rose from 3,209 to 3,654 (0.40 to
   0.46 mW), traced to the top's placement of the operand staging registers, and the tile's model
   missed the 5 ps bar on three operand inputs. The second build, not released: the column's clock

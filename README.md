@@ -39,9 +39,13 @@ the column to 90.03 mW and the top's hold buffers to 2,992; its tile is byte for
 build's. Neither earlier build is a release; their records stay in runs/release_1_2.rst.
 
 Open: the mean clock arrival at the port registers is 481.4 ps at SS against the 450 ps target
-(open since release 1.1, where it was 480.4 ps); the resynthesized configuration cone trial (c1)
-misses setup, a listed miss; and the column variant of a tile change cannot run sign-off's
-`frozen` check (signoff/pending, below).
+(open since release 1.1, where it was 480.4 ps; signoff/pending, below). The resynthesized
+configuration cone trial (c1) missed setup on the first build's and on release 1.2's databases
+under the ECO stage's first mapping rule, and both misses stay listed; with the stage's
+reference for a replaced cone (commit 6e8c569) it was run again on release 1.2's databases
+(runs/release_1_2.rst, Trials on the third build, after the release records). The column variant
+of a tile change now runs sign-off's `frozen` check, from the release column's sign-off
+database.
 
 | target | specification | measured (run whole-8, commit 916584c) |
 |---|---|---|
@@ -75,7 +79,7 @@ The targets of release 1.2, against release 1.1 (run whole-4, commit 5ee683b):
 | top clock buffers | 235, 1.42 mW | 210, 1.40 mW |
 | mean clock arrival at the port registers, SS (at most 450 ps) | 480.4 ps, open | 481.4 ps, open (views; sign-off with a driving cell 485.1 ps) |
 | tile and column models against flat timing, SS, TT and FF (within 5 ps) | within 4.0 ps at SS and FF; TT not compared | tile model within 2.5 ps on every group; column model within 3.4 ps optimistic (the bar counts that side) and 8.0 ps pessimistic |
-| metal-only trials, SIGNOFF PASS with `frozen` | - | first build: (a) tile PASS, 29 checks; (b) top decode PASS, 32; (c1) configuration cone FAIL, setup -136.9 ps, `frozen` PASS (a listed miss); (c2) drain counter cone PASS, 32. Third build, on its databases: (a) tile PASS, 29 checks, its column variant `slack` and `levels` PASS with `frozen` refused by sign-off; (b) top decode PASS, 32 checks, `frozen` among them; (c2) drain counter cone PASS, 32; (c1), resynthesized from this netlist, `frozen` PASS and setup -198.7 ps (a listed miss) |
+| metal-only trials, SIGNOFF PASS with `frozen` | - | first build: (a) tile PASS, 29 checks; (b) top decode PASS, 32; (c1) configuration cone FAIL, setup -136.9 ps, `frozen` PASS (a listed miss); (c2) drain counter cone PASS, 32. Third build, on its databases: (a) tile PASS, 29 checks, and its column variant PASS, 32, `frozen` among them (run trial4-a); (b) top decode PASS, 32 checks, `frozen` among them; (c2) drain counter cone PASS, 32; (c1), resynthesized from this netlist, `frozen` PASS and setup -198.7 ps under the first mapping rule (a listed miss), then PASS, 32, with the stage's reference for a replaced cone (run trial4-c1, commit 6e8c569) |
 
 ## Releases
 
@@ -92,6 +96,12 @@ each with its own `--out`.
 | 1.0 | 5e2e357 | e2b7a15 | whole-2 (runs/signoff_whole.rst) |
 | 1.1 | 5ee683b | 0373c32 | whole-4 (runs/release_1_1.rst) |
 | 1.2 | 916584c | the commit that holds this README | whole-8 (runs/release_1_2.rst) |
+
+Commits after 916584c leave release 1.2's layouts as they are: the router's own options for the
+column's tree and ECO repair moved into tools/column.mk with their values unchanged (run v9
+rebuilt the column byte for byte whole-8's), the metal-only ECO stage counts nearest from the
+cells that a patch replaces, the column variant of a tile change starts `frozen` from the release
+column's sign-off database, and `make views-check` also checks the views' corner order.
 
 Release 1.2's first build (design commit 04ceec9, run whole-5) and second build (design commit
 7564a08, records from 318fcbb, run whole-7) are not releases (Status); runs/release_1_2.rst keeps
@@ -128,7 +138,8 @@ tolerance, so a fabric balanced to release 1.1 needs no change. The integration 
 the tiles merged, its LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF per corner and
 SDC per mode; the tile's LEF, Liberty, netlist and SPEF; the pin order of both levels; and the
 power-virus drop maps of both levels at the workload's power and at 1.25 times it.
-`make views-check` reads every view back, `make views-timing` compares the column's and the
+`make views-check` reads every view back and checks that each level's FF clock-to-output is
+faster than its TT and its TT than its SS (scripts/view_corners.py), `make views-timing` compares the column's and the
 tile's models with flat timing at SS, TT and FF, and `make views-cases` shows both model checks
 failing on a bad model. doc/integration.rst is the note for the engineer who places the columns.
 
@@ -151,24 +162,25 @@ failing on a bad model. doc/integration.rst is the note for the engineer who pla
   moving all 259 port buffers put the tile 0.05 mW over its goal (runs/tile_port_buffers.rst). A
   moved port buffer's wire counts in the tile's figure (0.031 mW, scripts/port_net_power.tcl);
   before, the top's driver carried it.
-- The column variant of a tile change cannot run sign-off's `frozen`: the column's top is the
-  release's own, and the check refuses to compare a layout with itself (signoff/pending, a
-  'tool:' row). The tile variant's `frozen`, read by the column's `levels`, and a comparison of
-  the column's GDS outside the tile (scripts/gds_top_compare.py) stand in. Tried again with
-  sign-off 1.6d on release 1.2's databases: the same refusal.
+- The column variant of a tile change runs sign-off's `frozen` from the database that the
+  release column's sign-off run read (its layout/final.odb), since sign-off refuses a start that
+  is the final DEF's own bytes. That check sees the tile as one cell: the inside of the tile is
+  the tile variant's own `frozen`, read by the column's `levels`, and
+  scripts/gds_top_compare.py compares the column's GDS outside the tile.
+- A patch's new wires can pass the column's clock nets: the configuration cone (c1) in spare_02
+  added 0.98 fF to the clock trunk's root net, 1.4 ps of clock at SS, and the column's setup and
+  hold on its worst paths moved by 1.5 and 2.3 ps with it. The ECO stage keeps the other nets'
+  wires, not their distance from the new ones.
 - The ECO stage maps each gate to the nearest free spare of its type, one gate at a time, and does
-  not time the result; only the sign-off variant does. A gate whose nets reach no existing cell
-  goes by the spares of its neighbours placed before it (from commit aaf917c). Only one pool
-  (spare_00, in the south band) lies within 40 um of the configuration registers, and it holds one
-  cell of each type. The configuration cone trial (c1) missed setup on an AHB-Lite input path on
-  the first build's databases by 136.9 ps, where its second NOR2 went to the next pool 72 um away,
-  and on release 1.2's by 198.7 ps, resynthesized from that netlist into four gates, where the NOR2
-  of LVT went to spare_01, the free one nearest the cells on its nets, and the path runs from
-  spare_00 to spare_01 and back. On the second build's databases its netlist gave a cone of two
-  gates, which passed `frozen` and `slack`. It stays in as a listed miss; the drain counter cone
-  (c2), which fits one pool, was run beside it.
-- On release 1.2's databases the configuration cone trial (c1) ran sign-off's `frozen` and `slack`
-  only, and the tile trial's column variant `frozen`, `slack` and `levels`; (b) and (c2) ran whole.
+  not time the result; only the sign-off variant does. Nearest counts from the cells that a
+  patch replaces, if any (from commit 6e8c569), else from the existing cells on the gate's nets,
+  and a gate whose nets reach no existing cell goes by the spares of its neighbours placed before
+  it. Under the first rule, which counted from the cells on each gate's nets for every patch, the
+  configuration cone trial (c1) missed setup on the first build's databases by 136.9 ps and on
+  release 1.2's by 198.7 ps: its gates went by the far drivers of the cone's inputs, into two
+  pools, and the path ran between them. Both misses stay listed. Counted from the replaced gate,
+  beside the register, the same patch took one pool 6 to 7 um away and gave SIGNOFF PASS with
+  `frozen` (run trial4-c1). The drain counter cone (c2) was run beside it as a second cone.
 - The tile's 24 pools and the top's 21 are more than the plan's first estimate of 20 and 18:
   reach set them (doc/plan.rst).
 - The cascade inputs into tile 0 close by 3.8 ps at sign-off and 2.4 ps in flat timing; hold at
@@ -194,8 +206,8 @@ failing on a bad model. doc/integration.rst is the note for the engineer who pla
 
 `make test` runs the checks of every landing: the floating-point cases against exact
 arithmetic, the four-state reset simulation, the own checks on their bad inputs (the spare
-count, the ECO stage's DEF and GDS comparisons, the cone proofs and the patch's reach among
-them), both testbenches with coverage and mutants, the tile through placement with its
+count, the ECO stage's DEF and GDS comparisons, the cone proofs, the patch's reach and the
+views' corner order among them), both testbenches with coverage and mutants, the tile through placement with its
 floorplan and supply checks and an equivalence proof, and the early sign-off of both levels. `make signoff`
 rebuilds both levels from the RTL to GDS and runs the sign-off and the project's own checks,
 and `make views` then collects the hand-off views in build/handoff. CI runs `bash .ci/run`,
