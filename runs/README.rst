@@ -399,6 +399,10 @@ trial4-fs   6e8c569  flat, every patched path     make eco-trial-slack for (a), 
 trial4-fs1  6e8c569  flat, every patched path     The same for (c1): setup +52.8 ps (release
                      met                          +104.9), hold +72.9 ps (+57.7); the cone's own
                                                   paths +145.9 / +103.4 ps.
+views-c8    e4e70a7  views-check PASS             make views-check with the corner order check on
+                                                  whole-8's hand-off: 2,554 column and 428 tile
+                                                  clock-to-output arcs faster at FF than TT than
+                                                  SS.
 ==========  =======  ===========================  =================================================
 
 Release 1.1 trials

@@ -205,6 +205,13 @@ reaches spare_02 as well, to ``u_config.coef_we[2]``; the cone's own paths into
 runs from ``u_config.data_block`` through the spare NAND2 and inverter in spare_00, 31 to 33 um
 from the nets' cells, to ``ahb_hrdata[6]`` and its 500 ps output budget.
 
+**The views' corner order (run views-c8).** A block view written with several corners loaded
+takes the slow clock-to-output into the fast view. The views are written one session a corner;
+scripts/view_corners.py, now in ``make views-check``, compares every clock-to-output arc at SS,
+TT and FF. ``make views-check`` from a clone of commit e4e70a7 on whole-8's hand-off: PASS, the
+column's 2,554 arcs at FF/SS 0.525 to 0.610 and the tile's 428 at 0.520 to 0.585; the tile
+trial's changed views gave the tile's figures too.
+
 **The router's own options moved to tools/ (run v9).** The column's tree builder options and the
 ECO stage's repair option are the router's own; they moved from flow/mac_column/config.mk and
 flow/scripts/column_eco.tcl into tools/column.mk (commit 41d1afc). Run v9 rebuilt the column from
