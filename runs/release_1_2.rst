@@ -173,7 +173,8 @@ and spare_01 (x = 12 um), so the path crossed between them three times. The old 
 (``_12871_``, the one the patch opens) sat beside the register, where the placer put it and
 where the cone's input nets already reach, driven by buffers sized for that wire. Since commit
 6e8c569 a patch with ``open`` lines counts nearest from the cells that it opens. All four gates
-then take spare_02, 6.1 to 6.8 um from the register (11 nets rerouted, exactly the list).
+then take spare_02, 6.1 to 6.8 um from the register (11 nets rerouted, exactly the list; their
+wire 106.6 to 417.5 um, since the cone's four input nets now run on to spare_02).
 ``--only frozen,slack`` at 4 threads: frozen PASS, slack PASS, setup +2.3 ps and hold +5.0 ps,
 on the release's worst paths (``casc_in[10]`` into tile 0 at SS, ``op_data[91]`` at FF; release
 +3.8 and +7.3 ps). The patch's new wires pass the clock trunk's root buffer in the south-west
