@@ -42,8 +42,9 @@ Open: the mean clock arrival at the port registers is 481.4 ps at SS against the
 (open since release 1.1, where it was 480.4 ps; signoff/pending, below). The resynthesized
 configuration cone trial (c1) missed setup on the first build's and on release 1.2's databases
 under the ECO stage's first mapping rule, and both misses stay listed; with the stage's
-reference for a replaced cone (commit 6e8c569) it was run again on release 1.2's databases
-(runs/release_1_2.rst, Trials on the third build, after the release records). The column variant
+reference for a replaced cone (commit 6e8c569) it gave SIGNOFF PASS with `frozen` on release
+1.2's databases (run trial4-c1; runs/release_1_2.rst, Trials on the third build, after the
+release records). The column variant
 of a tile change now runs sign-off's `frozen` check, from the release column's sign-off
 database.
 
