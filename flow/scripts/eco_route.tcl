@@ -277,6 +277,120 @@ foreach name $emptied {
   puts "eco_route: $name keeps no wire: the change left it no load"
 }
 
+# Keep-out around the clock nets. Held as special wires below, a clock net loses the spacing of its
+# non-default rule, and a new wire may take the very next track beside a trunk. Every shape of a
+# clock net (USE CLOCK) on the routing layers of the change gets an obstruction one pitch wider on
+# each side, so a new wire keeps at least one free track from it; where the next track but one is
+# taken, the spacing to the obstruction is the layer's own. A clock net with a non-default rule (the
+# trunk and the tree's roots) keeps the layers two routing levels above and below free under its
+# footprint as well, since a new wire there runs along it. The obstructions stay in this session:
+# only the changed nets' wiring leaves it. Near a changed net's terminals the lower two layers keep
+# no obstruction, so that the pins of the spares, which sit beside the pool's clocked spare flops,
+# stay reachable.
+set ::keep_out_layers {}
+set ::keep_out_levels {}
+set in_range 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {[$layer getName] eq $::env(ECO_MIN_LAYER)} {
+    set in_range 1
+  }
+  if {$in_range} {
+    dict set ::keep_out_layers [$layer getName] $layer
+    dict set ::keep_out_levels [$layer getRoutingLevel] $layer
+  }
+  if {[$layer getName] eq $::env(ECO_MAX_LAYER)} {
+    break
+  }
+}
+if {![dict exists $::keep_out_layers $::env(ECO_MAX_LAYER)]} {
+  error "eco_route: no routing layers from $::env(ECO_MIN_LAYER) to $::env(ECO_MAX_LAYER)"
+}
+set pin_layers [lrange [dict keys $::keep_out_layers] 0 1]
+set pin_clearance [expr {[$block getDbUnitsPerMicron] / 2}]
+set pin_boxes {}
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      set rect [lindex $geometry 1]
+      lappend pin_boxes [list [expr {[$rect xMin] - $pin_clearance}] [expr {[$rect yMin] - $pin_clearance}] \
+        [expr {[$rect xMax] + $pin_clearance}] [expr {[$rect yMax] + $pin_clearance}]]
+    }
+  }
+}
+proc near_changed_pin {pin_boxes xlo ylo xhi yhi} {
+  foreach box $pin_boxes {
+    lassign $box pxlo pylo pxhi pyhi
+    if {$xlo <= $pxhi && $pxlo <= $xhi && $ylo <= $pyhi && $pylo <= $yhi} {
+      return 1
+    }
+  }
+  return 0
+}
+set clock_nets 0
+set rule_nets 0
+set keep_outs 0
+set left_open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr clock_nets
+  set boxes {}
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x y
+      set via [[ord::get_db_tech] findVia $name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $name]
+      }
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+          lappend boxes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+      }
+    } else {
+      lappend boxes [lrange $shape 0 4]
+    }
+  }
+  # A net with a non-default rule (the trunk and the tree's root nets) also keeps the layers two
+  # levels above and below free under its footprint: they run in its direction, and a new wire
+  # there runs beside it on its whole length. The layers between are crossed, not run along.
+  set levels {0}
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    set levels {0 -2 2}
+    incr rule_nets
+  }
+  foreach box $boxes {
+    lassign $box layer_name xlo ylo xhi yhi
+    set level [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
+    foreach offset $levels {
+      if {![dict exists $::keep_out_levels [expr {$level + $offset}]]} {
+        continue
+      }
+      set layer [dict get $::keep_out_levels [expr {$level + $offset}]]
+      set pitch [$layer getPitch]
+      lassign [list [expr {$xlo - $pitch}] [expr {$ylo - $pitch}] [expr {$xhi + $pitch}] \
+        [expr {$yhi + $pitch}]] bxlo bylo bxhi byhi
+      if {[$layer getName] in $pin_layers && [near_changed_pin $pin_boxes $bxlo $bylo $bxhi $byhi]} {
+        incr left_open
+        continue
+      }
+      odb::dbObstruction_create $block $layer $bxlo $bylo $bxhi $byhi
+      incr keep_outs
+    }
+  }
+}
+if {$clock_nets == 0} {
+  error "eco_route: no routed clock net (USE CLOCK) in $::env(ECO_DEF_IN)"
+}
+puts "eco_route: $keep_outs keep-out boxes around $clock_nets clock nets ($rule_nets with a non-default\
+  rule), $left_open left open beside the changed nets' pins on [join $pin_layers { and }]"
+
 # Global routing of the changed nets alone, while every other net still has its regular wires.
 # OpenROAD's global router takes special wires as blockages on supply nets only, so after the
 # step below it would see an empty grid. The held wires block the tracks that they use, and no
@@ -340,11 +454,70 @@ puts "eco_route: $held nets held as special wires ($held_shapes shapes)"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 set violations [detailed_route_num_drvs]
 
-# No violation, and every changed net routed and closed
-set problems {}
-if {$violations > 0} {
-  lappend problems "$violations routing violations, see $::env(ECO_DRC_REPORT)"
+# The router's last check covers the whole block, the keep-out boxes too, which overlap the held
+# wires beside the clock nets. Those pairs, a held net and a keep-out box, are of this session
+# alone: the boxes never leave it. Any other violation, one that names a changed net above all,
+# fails. The report is read whole, and its count must be the router's.
+proc read_violations {path} {
+  set entries {}
+  set channel [open $path]
+  set entry {}
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      if {$entry ne {}} {
+        lappend entries $entry
+      }
+      set entry [dict create type $type srcs {} where {}]
+    } elseif {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+      if {$entry eq {}} {
+        error "eco_route: sources before a violation type in $path"
+      }
+      dict set entry srcs [regexp -all -inline {\S+} $sources]
+    } elseif {[regexp {^bbox = (.*)$} $line -> where]} {
+      if {$entry eq {}} {
+        error "eco_route: a box before a violation type in $path"
+      }
+      dict set entry where $where
+    } elseif {$line ne ""} {
+      error "eco_route: unparsed line in $path: $line"
+    }
+  }
+  close $channel
+  if {$entry ne {}} {
+    lappend entries $entry
+  }
+  return $entries
 }
+
+set problems {}
+set session_only 0
+if {$violations > 0} {
+  set entries [read_violations $::env(ECO_DRC_REPORT)]
+  if {[llength $entries] != $violations} {
+    lappend problems "the router counts $violations violations and $::env(ECO_DRC_REPORT) holds\
+      [llength $entries]"
+  }
+  foreach entry $entries {
+    set sources [dict get $entry srcs]
+    set held_nets 0
+    set boxes 0
+    foreach source $sources {
+      if {$source eq "obstruction:"} {
+        incr boxes
+      } elseif {[string match net:* $source] && ![dict exists $changed [string range $source 4 end]]} {
+        incr held_nets
+      }
+    }
+    if {[llength $sources] == 2 && $boxes == 1 && $held_nets == 1} {
+      incr session_only
+    } else {
+      lappend problems "[dict get $entry type]: [join $sources { }] at [dict get $entry where]"
+    }
+  }
+}
+puts "eco_route: $session_only violations between a held wire and a keep-out box, which stay in\
+  this session"
 dict for {name net} $changed {
   if {[$net getWire] eq "NULL"} {
     lappend problems "$name: not routed"

@@ -4,8 +4,8 @@
 ECO_CASES := tests/cases/eco_route
 DEF_SPLICE = python3 scripts/def_splice.py
 
-.PHONY: eco-check-cases case-eco-compare case-eco-moved-cell case-eco-splice-unrouted case-gds-top-compare
-eco-check-cases: case-eco-compare case-eco-moved-cell case-eco-splice-unrouted case-gds-top-compare
+.PHONY: eco-check-cases case-eco-compare case-eco-moved-cell case-eco-splice-unrouted case-gds-top-compare case-eco-clock-load
+eco-check-cases: case-eco-compare case-eco-moved-cell case-eco-splice-unrouted case-gds-top-compare case-eco-clock-load
 
 # n_mid is the changed net, and res_y was moved one track up without being listed
 case-eco-compare:
@@ -27,3 +27,15 @@ case-gds-top-compare:
 	$(GDS_COMPARE) $(GDS_CASES)/tile_changed.gds
 	$(call expect_failure,$@,$(GDS_COMPARE) $(GDS_CASES)/top_changed.gds,FAIL top: shapes differ on layer 20/0)
 	$(call expect_failure,gds_top_compare_unchanged,$(GDS_COMPARE) $(GDS_CASES)/unchanged.gds,FAIL tile: no difference)
+
+# The clock nets' load after a change against the release's: a gain within the limit passes (a
+# signal net's larger gain does not count), a clock net that gains 1 fF fails, and so does a clock
+# net missing from the change's parasitics
+CLOCK_LOAD_CASES = $(CASE_LOG)/eco_clock_load
+CLOCK_LOAD = python3 scripts/eco_clock_load.py --def tests/cases/eco_clock_load/release.def \
+  --release $(CLOCK_LOAD_CASES)/release.spef --limit 0.25 --label case
+case-eco-clock-load:
+	python3 tests/cases/eco_clock_load/make_case.py $(CLOCK_LOAD_CASES)
+	$(CLOCK_LOAD) --eco $(CLOCK_LOAD_CASES)/eco_within.spef
+	$(call expect_failure,$@,$(CLOCK_LOAD) --eco $(CLOCK_LOAD_CASES)/eco_over.spef,clock net clk_leaf gains 1.000 fF)
+	$(call expect_failure,eco_clock_load_missing,$(CLOCK_LOAD) --eco $(CLOCK_LOAD_CASES)/eco_missing.spef,clock net clk_leaf is not in the ECO SPEF)
