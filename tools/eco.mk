@@ -5,6 +5,8 @@
 ECO ?=
 ECO_NAME = $(basename $(notdir $(ECO)))
 ECO_THREADS ?= 4
+# Largest load that a change may add to one clock net, in fF of extracted capacitance
+ECO_CLOCK_LOAD_LIMIT ?= 0.25
 ECO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 ECO_TECH_LEF = $(ECO_LEF_DIR)/asap7_tech_1x_201209.lef
 ECO_CELL_LEFS = $(wildcard $(ECO_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef)
@@ -15,8 +17,9 @@ eco-name:
 	@test -n "$(ECO)" && test -f "$(ECO)" || (echo "metal ECO: give ECO=eco/NAME.eco"; exit 1)
 
 # Patch, route of the changed nets with every other net held, splice, import, final report and GDS,
-# then the comparison of the wiring with the release: arguments are the level's flow command,
-# its release and variant results, its work folder, its extra LEFs, its reach and routing layers
+# then the comparison of the wiring with the release and of the clock nets' load with the
+# release's: arguments are the level's flow command, its release and variant results, its work
+# folder, its extra LEFs, its reach, its top routing layer and the release's extracted parasitics
 metal_eco = mkdir -p $(4) $(3) && \
   $(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=eco_patch_$(ECO_NAME) \
     ECO_START=$(6) ECO_PATCH=$(abspath $(ECO)) SPARE_REACH=$(7) \
@@ -34,13 +37,17 @@ metal_eco = mkdir -p $(4) $(3) && \
   cp -p $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(3)/ && \
   $(1) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds && \
   { python3 $(PROJECT_ROOT)/scripts/def_splice.py compare $(2)/6_final.def $(3)/6_final.def $(4)/changed_nets.txt \
-    > $(4)/compare.txt; status=$$?; cat $(4)/compare.txt; exit $$status; }
+    > $(4)/compare.txt; status=$$?; cat $(4)/compare.txt; test $$status -eq 0; } && \
+  $(call extract_spef,$(3)/6_final.def,$(4)/eco.spef,$(5)) && \
+  { python3 $(PROJECT_ROOT)/scripts/eco_clock_load.py --def $(2)/6_final.def --release $(9) --eco $(4)/eco.spef \
+    --limit $(ECO_CLOCK_LOAD_LIMIT) --label $(ECO_NAME) > $(4)/clock_load.txt; status=$$?; cat $(4)/clock_load.txt; \
+    test $$status -eq 0; }
 
 TILE_ECO_RESULTS = $(TILE_BUILD)/flow/results/asap7/mac_tile/$(ECO_NAME)
 TILE_ECO_WORK = $(TILE_BUILD)/eco/$(ECO_NAME)
 
 tile-metal-eco: eco-name
-	$(call metal_eco,$(TILE_FLOW),$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_WORK),,6_final,20,M6)
+	$(call metal_eco,$(TILE_FLOW),$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_WORK),,6_final,20,M6,$(TILE_SPEF))
 	mkdir -p $(TILE_BUILD)/def
 	cp -p $(TILE_ECO_RESULTS)/6_final.def $(TILE_BUILD)/def/6_final_$(ECO_NAME).def
 
@@ -57,8 +64,11 @@ COLUMN_METAL_RESULTS = $(COLUMN_BUILD)/orfs/results/asap7/mac_column/$(ECO_NAME)
 COLUMN_METAL_WORK = $(COLUMN_BUILD)/eco/$(ECO_NAME)
 COLUMN_METAL_ORFS = $(subst FLOW_VARIANT=$(or $(COLUMN_VARIANT),base),FLOW_VARIANT=$(COLUMN_ECO_VARIANT),$(COLUMN_ORFS))
 
+# The release's parasitics for the clock load comparison, extracted in each change's own folder
 column-metal-eco: eco-name
-	$(call metal_eco,$(COLUMN_METAL_ORFS),$(CURDIR)/$(COLUMN_ECO_RESULTS),$(CURDIR)/$(COLUMN_METAL_RESULTS),$(CURDIR)/$(COLUMN_METAL_WORK),$(abspath $(COLUMN_TILE_LEF)),6_final,40,M7)
+	mkdir -p $(COLUMN_METAL_WORK)
+	$(call extract_spef,$(COLUMN_ECO_RESULTS)/6_final.def,$(COLUMN_METAL_WORK)/release.spef,$(abspath $(COLUMN_TILE_LEF)))
+	$(call metal_eco,$(COLUMN_METAL_ORFS),$(CURDIR)/$(COLUMN_ECO_RESULTS),$(CURDIR)/$(COLUMN_METAL_RESULTS),$(CURDIR)/$(COLUMN_METAL_WORK),$(abspath $(COLUMN_TILE_LEF)),6_final,40,M7,$(CURDIR)/$(COLUMN_METAL_WORK)/release.spef)
 
 # The release column with a changed tile: its own layout, merged with the changed tile's GDS, and
 # compared with the release everywhere but inside the tile
