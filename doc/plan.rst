@@ -298,7 +298,12 @@ input nets already reach; a patch that replaces none counts from the existing ce
 gate's nets, and a gate inside a new cone from the gates placed before it. It then routes the changed nets only, in a
 session from the patched DEF in which every other net is held as special wiring, splices their
 wiring into the patched DEF and compares the result with the release: the nets whose wiring
-differs must be exactly the patch's changed nets. The variant is judged by the full sign-off plus
+differs must be exactly the patch's changed nets. Held as special wiring, a clock net loses the spacing of
+its non-default rule, so the session puts keep-out boxes one pitch wider around every clock
+net's shapes on the change's layers, and for the trunk and root nets also on the layers two
+levels above and below, leaving M2 and M3 open within 0.5 um of a changed net's pin; the stage
+then fails if a clock net's extracted capacitance grows by more than 0.25 fF against the
+release's (scripts/eco_clock_load.py). The variant is judged by the full sign-off plus
 ``frozen`` against the release, in a sign-off configuration of its own. A change of the tile is
 taken through the column too, in a column variant that reads the changed tile's GDS and views,
 with ``frozen`` against the release column and ``levels`` on the tile's variant run.

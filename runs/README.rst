@@ -459,6 +459,8 @@ Records
 - column_clock_trunk.rst: the column's clock trunk, three ways.
 - release_1_1.rst: the whole runs of release 1.1, and the figures against release 1.0.
 - release_1_2.rst: the whole runs of release 1.2, its trials, and the figures against release 1.1.
+- eco_clock_keepout.rst: the ECO stage's keep-out from the clock nets and its clock load check on
+  the four trials (run eco-k1), on a rebuild of release 1.2 (run whole-9).
 - ir_maps.rst: the drop maps of both levels.
 - tile_port_buffers.rst: the tile's far port buffers held at their pins for its timing model, and
   what that did to the tile's power.

@@ -168,10 +168,13 @@ failing on a bad model. doc/integration.rst is the note for the engineer who pla
   is the final DEF's own bytes. That check sees the tile as one cell: the inside of the tile is
   the tile variant's own `frozen`, read by the column's `levels`, and
   scripts/gds_top_compare.py compares the column's GDS outside the tile.
-- A patch's new wires can pass the column's clock nets: the configuration cone (c1) in spare_02
-  added 0.98 fF to the clock trunk's root net, 1.4 ps of clock at SS, and the column's setup and
-  hold on its worst paths moved by 1.5 and 2.3 ps with it. The ECO stage keeps the other nets'
-  wires, not their distance from the new ones.
+- A patch's new wires could pass the column's clock nets: in release 1.2's record the
+  configuration cone (c1) added 0.98 fF to the clock trunk's root net in sign-off's parasitics,
+  1.4 ps of clock at SS. The ECO stage now keeps the clock nets free with keep-out boxes (also two
+  levels above and below the trunk and root nets) and fails when a clock net gains more than
+  0.25 fF in its own extraction; on the four trials the largest gain is now +0.036 fF (run eco-k1,
+  runs/eco_clock_keepout.rst). The trials' sign-off variants were not run again with the keep-out,
+  and the stage's extraction is the flow's, not sign-off's.
 - The ECO stage maps each gate to the nearest free spare of its type, one gate at a time, and does
   not time the result; only the sign-off variant does. Nearest counts from the cells that a
   patch replaces, if any (from commit 6e8c569), else from the existing cells on the gate's nets,
