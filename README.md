@@ -169,8 +169,8 @@ failing on a bad model. doc/integration.rst is the note for the engineer who pla
   the tile variant's own `frozen`, read by the column's `levels`, and
   scripts/gds_top_compare.py compares the column's GDS outside the tile.
 - A patch's new wires could pass the column's clock nets: in release 1.2's record the
-  configuration cone (c1) added 0.98 fF to the clock trunk's root net in sign-off's parasitics,
-  1.4 ps of clock at SS. The ECO stage now keeps the clock nets free with keep-out boxes (also two
+  configuration cone (c1) added 0.98 fF to the clock trunk's feed (1.4 ps of clock at SS) and
+  2.46 fF to the branch tree's root net in sign-off's parasitics. The ECO stage now keeps the clock nets free with keep-out boxes (also two
   levels above and below the trunk and root nets) and fails when a clock net gains more than
   0.25 fF in its own extraction; on the four trials the largest gain is now +0.036 fF (run eco-k1,
   runs/eco_clock_keepout.rst). The trials' sign-off variants were not run again with the keep-out,
