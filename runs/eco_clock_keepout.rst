@@ -49,6 +49,10 @@ With the same-layer boxes alone (an earlier trial of this change on the previous
 identical build), c1 still added +0.448 fF to ``clk_trunk_feed``: its M4 wire ran under the M6
 feed. The rule for the layers two levels away removed that gain.
 
-Not run here: the trials' sign-off variants with the keep-out (those of release 1.2's records,
-trial4, ran without it). The stage's extraction is the flow's, not sign-off's; the figures of
-the first paragraph are sign-off's, so the two columns are not the same measure.
+Run k1-c1 (14:18 to 15:05 UTC, ``signoff run -j 8 signoff/mac_column_eco.toml -D
+change=column_config_cone`` on eco-k1's c1 database, its own --out): SIGNOFF PASS mac_column, 32
+passed, not applicable antenna and rebuilt; ``frozen`` passed 4 of 4 against the release, slack
+36 of 36. The sign-off variants of a, b and c2 were not run again with the keep-out; their
+verdicts with ``frozen`` are release 1.2's trial4 runs, without it. The stage's extraction is the
+flow's, not sign-off's; the figures of the first paragraph are sign-off's, so the two are not the
+same measure, and k1-c1's sign-off parasitics were not compared clock net by clock net.

@@ -173,8 +173,9 @@ failing on a bad model. doc/integration.rst is the note for the engineer who pla
   2.46 fF to the branch tree's root net in sign-off's parasitics. The ECO stage now keeps the clock nets free with keep-out boxes (also two
   levels above and below the trunk and root nets) and fails when a clock net gains more than
   0.25 fF in its own extraction; on the four trials the largest gain is now +0.036 fF (run eco-k1,
-  runs/eco_clock_keepout.rst). The trials' sign-off variants were not run again with the keep-out,
-  and the stage's extraction is the flow's, not sign-off's.
+  runs/eco_clock_keepout.rst). With the keep-out, trial c1's sign-off variant gave SIGNOFF PASS
+  mac_column, 32 passed with frozen (run k1-c1); those of a, b and c2 were not run again, and the
+  stage's extraction is the flow's, not sign-off's.
 - The ECO stage maps each gate to the nearest free spare of its type, one gate at a time, and does
   not time the result; only the sign-off variant does. Nearest counts from the cells that a
   patch replaces, if any (from commit 6e8c569), else from the existing cells on the gate's nets,
