@@ -11,6 +11,24 @@ except the scan ports in shift mode.
 This page is the specification from which the RTL, the reference model and the testbenches
 are written. Every number that verification needs is given here once.
 
+Releases
+--------
+
+Release 1.3 keeps the base layers of release 1.2 and changes the function in the metal layers
+alone. It differs from releases 1.0 to 1.2 in the three items below, each of which is marked
+"Added in release 1.3" where it is specified. Software tells the releases apart by the
+``revision`` field of INFO. Ports, latency, throughput, clocks, resets of the datapath, clock
+gates and scan are the same in every release.
+
+===================================  ===================================  ====================================
+item                                 releases 1.0 to 1.2                  release 1.3
+===================================  ===================================  ====================================
+INFO bits 19:16 (``revision``)       0                                    1
+word transfer at 0x044               outside the map, answered ERROR      STATUS, answered OKAY
+``coef_index`` at or above           coefficient value 0                  entry ``coef_index`` mod
+``COEF_DEPTH``                                                            ``COEF_DEPTH``
+===================================  ===================================  ====================================
+
 Ports
 -----
 
@@ -121,7 +139,7 @@ Per-cycle controls
 =====  ===========  =========================================================================
 bit    name         function
 =====  ===========  =========================================================================
-3:0    coef_index   coefficient entry; entries at or above ``COEF_DEPTH`` read as 0
+3:0    coef_index   coefficient entry, taken modulo ``COEF_DEPTH`` (see Coefficient bank)
 4      coef_use     the coefficient replaces the a operand of every lane
 5      acc_load     the accumulator is not added for this operand (starts a new sum)
 6      preadd_sub   the M27 pre-adder subtracts D instead of adding it
@@ -312,19 +330,31 @@ configuration reset. ``COEF_DEPTH`` is 8. An entry is written over AHB-Lite. An 
 the entry as it stands after the edge that samples it, like the configuration. The bank reads
 as 0 over AHB-Lite.
 
+An operand with ``coef_use`` selects entry ``coef_index`` mod ``COEF_DEPTH``, so with 8 entries
+a ``coef_index`` of 8 to 15 selects entries 0 to 7 (13 selects entry 5). Added in release 1.3.
+In releases 1.0 to 1.2 a ``coef_index`` at or above ``COEF_DEPTH`` selects no entry and the
+coefficient is 0. In every release an AHB-Lite read or write of an entry at or above
+``COEF_DEPTH`` is answered with ERROR.
+
 Configuration registers
 -----------------------
 
 The slave decodes ``ahb_haddr[11:0]``. Only word transfers at word addresses are accepted.
 
-==============  ======  ============  ===============================================================
-address         name    access        contents
-==============  ======  ============  ===============================================================
+==============  ============  ======  ===============================================================
+address         name          access  contents
+==============  ============  ======  ===============================================================
 0x000 + 4k      BLOCK_CFG[k]  RW      block k, k = 0 to 15
-0x040           INFO          RO      bits 4:0 ``COEF_DEPTH``, bits 12:8 number of blocks (16)
-0x400 + 64k     COEF[k][e]    WO      entry e of block k at 0x400 + 64k + 4e, bits 26:0
-  + 4e
-==============  ======  ============  ===============================================================
+0x040           INFO          RO      bits 4:0 ``COEF_DEPTH``, bits 12:8 number of blocks (16),
+                                      bits 19:16 ``revision``
+0x044           STATUS        RW1C    bit 0 ``err``, bit 1 ``cfg_drop`` (see Status register)
+0x400 + 64k     COEF[k][e]    WO      entry e of block k, bits 26:0
++ 4e
+==============  ============  ======  ===============================================================
+
+Unlisted bits of INFO read as 0. INFO reads 0x0001_1008 in release 1.3. The ``revision`` field
+is added in release 1.3 with the value 1. In releases 1.0 to 1.2 bits 19:16 read 0 and INFO
+reads 0x0000_1008. STATUS is added in release 1.3.
 
 BLOCK_CFG fields (unlisted bits read as 0 and ignore writes; reset value 0):
 
@@ -346,7 +376,8 @@ at a clock edge (its address phase). ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
 for an ERROR response, which takes two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0,
 then ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1. ERROR is given, and nothing is written, for
 a size other than a word, an address with bits 1:0 not 0, an address outside the map, a write
-to INFO, and a read or write of a coefficient entry at or above ``COEF_DEPTH``. BUSY and IDLE
+to INFO, and a read or write of a coefficient entry at or above ``COEF_DEPTH``. In releases 1.0
+to 1.2, 0x044 is outside the map and is answered with ERROR at every size. BUSY and IDLE
 transfers get OKAY with no wait. A write to BLOCK_CFG whose mode field is 6 or 7 is answered
 OKAY and leaves the whole register unchanged. It is not refused with ERROR, because that
 would need a decision from ``ahb_hwdata`` within the data phase's own cycle.
@@ -355,6 +386,64 @@ A write's data is taken in the data phase and written on the edge that ends it. 
 is driven in the data phase of a read from the registers as they stand then, so a read right
 after a write to the same address returns the new value. An operand sampled on the edge that
 ends a write's data phase, or later, uses the new configuration or coefficient.
+
+Status register
+~~~~~~~~~~~~~~~
+
+Added in release 1.3. STATUS records two events that software does not otherwise see: an
+ERROR response, which the fabric's configuration controller does not pass back for a posted
+write, and a BLOCK_CFG write that is dropped because of its mode.
+
+=====  ==========  ==================================================================
+bit    name        set by
+=====  ==========  ==================================================================
+0      err         every ERROR response that the slave gives
+1      cfg_drop    every BLOCK_CFG write dropped because its mode field is 6 or 7
+=====  ==========  ==================================================================
+
+Writing 1 to a bit clears it and writing 0 leaves it. Bits 31:2 read as 0 and ignore writes.
+The reset value is 0. STATUS is answered OKAY for a word read or write at 0x044. Like every
+other register it is answered with ERROR at any other size, and 0x045 to 0x047 are refused
+for their address bits 1:0. The slave decodes all of ``ahb_haddr[11:2]`` for STATUS, so 0x844
+and 0xC44 stay outside the map and are answered with ERROR. Every other response is the same
+as in releases 1.0 to 1.2. For example, a halfword write to 0x044 is answered with ERROR,
+writes nothing and sets ``err``.
+
+``err`` is set on the edge that samples the refused address phase, which is the edge after
+which the ERROR response's first cycle (``ahb_hresp`` = 1, ``ahb_hreadyout`` = 0) is driven.
+``cfg_drop`` is set on the edge that ends the dropped write's data phase. A write to STATUS
+clears its bits on the edge that ends its data phase, like any other write.
+
+A read of STATUS returns the bits as they stand in its data phase. If the address phase taken
+on the edge that ends that data phase is refused, the read returns ``err`` as it was before
+that set, and ``err`` is 1 from that edge on. A read of STATUS whose address phase is taken on
+the edge that ends an ERROR response, or on the edge that ends a dropped write's data phase,
+returns the bit as 1.
+
+Only one meet of a set and a clear can occur: a refused address phase taken on the edge that
+ends the data phase of a STATUS write with bit 0 of the write data at 1, that is, the
+transfer right behind the write. The set wins and ``err`` is 1 after that edge. ``cfg_drop``
+meets no clear, because it is set and cleared only at the end of a data phase and AHB-Lite
+ends one data phase an edge.
+
+===============================================================  ==========================================
+on one edge                                                      outcome
+===============================================================  ==========================================
+a STATUS write that clears ``err`` ends its data phase, and the  ``err`` is 1 (the set wins)
+address phase taken on that edge is refused
+a STATUS read ends its data phase, and the address phase taken   the read returns ``err`` before the set,
+on that edge is refused                                          and ``err`` is 1 after the edge
+a STATUS write that clears ``cfg_drop`` and a dropped            cannot occur
+BLOCK_CFG write end their data phases
+a set or clear on an edge from E+1 to D of a configuration       both bits are 0 after the edge
+reset (below)
+===============================================================  ==========================================
+
+``ahb_hresetn`` clears STATUS and ``rst_n`` leaves it alone. If the top's reset register first
+samples ``ahb_hresetn`` low on edge E and first samples it high on edge D, both bits are cleared
+on every edge from E+1 to D, and nothing sets them on those edges. A bit set on edge E itself,
+by an address phase refused on it, is therefore 0 from edge E+1. After the reset ``err`` can
+first be set on edge D+1, by a refused address phase taken on it.
 
 Resets
 ------
@@ -376,7 +465,7 @@ floating-point valid and enable of S3 to S7                        ``rst_n``, ti
 accumulators (``casc_out`` of the tile)                            ``rst_n``, tile
 result controls of S6 and S8                                       ``rst_n``, tile
 result registers (``res_data`` of the tile)                        ``rst_n``, tile
-configuration registers, AHB-Lite state and pending writes         ``ahb_hresetn``, top
+configuration registers, STATUS, AHB-Lite state, pending writes    ``ahb_hresetn``, top
 coefficient banks                                                  ``ahb_hresetn``, tile
 =================================================================  ===========================
 
@@ -390,10 +479,10 @@ coefficient select, the S2 multiplier inputs and operand, the S3 and S4 partial 
 product and lanes, the floating-point data of S3 to S7 and the S6 lanes. No port shows their
 contents after a reset, because every register that marks them valid is cleared.
 
-``rst_n`` leaves the configuration and the coefficients alone. ``res_data`` is 0 from the
-first edge after ``rst_n`` is sampled low, and ``casc_out`` from the second. If ``rst_n`` is
-first sampled high on edge D, the operands sampled on edge D are dropped and those sampled on
-edge D+1 are the first ones taken.
+``rst_n`` leaves the configuration, STATUS and the coefficients alone. ``res_data`` is 0 from
+the first edge after ``rst_n`` is sampled low, and ``casc_out`` from the second. If ``rst_n``
+is first sampled high on edge D, the operands sampled on edge D are dropped and those sampled
+on edge D+1 are the first ones taken.
 
 A tile treats a reset of any length in the same way, including the 1- and 2-edge resets that
 the top passes on around a switch into capture (below). On every edge on which the tile's
