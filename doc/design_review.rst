@@ -283,3 +283,84 @@ Also raised with it: a pool with every type and the LVT copies holds 19 cells, n
 stage must clear a spare's dont_touch before it reconnects it (it does); and runs/signoff.csv is
 to be renewed before the whole run, since the top's cell area moves by more than the record's
 2%.
+
+Release 1.3 review
+------------------
+
+The plan's section on release 1.3 (a change of function made in the metal layers alone) was
+reviewed before the work on it, from the requirements, the plan, the interface specification,
+the RTL of the AHB-Lite slave and of the operand stage, the sign-off command's help on
+``frozen``, equivalence and the RTL checks, the sign-off configurations and the release 1.2 run
+record. All six findings were accepted and the plan was changed. Release 1.3 is still being
+built, so the last column names what each finding will be accepted by, and the release's run
+record gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A decode in the data phase alone cannot make 0x044 answer OKAY. A word read of 0x044 is
+       none of BLOCK_CFG, INFO and COEF, so ``refused`` is set in the address phase,
+       ``error_first`` is registered and the slave answers ERROR with ``hrdata`` forced to 0. A
+       word read of 0x844 and a halfword read of 0x044 leave the same data-phase registers as the
+       word read of 0x044, and both must still answer ERROR.
+     - high
+     - 0x044 leaves ``refused`` in the address phase through a compare of ``ahb_haddr[11:2]``,
+       counted in the draft patch and timed on the AHB-Lite input path into ``data_valid`` and
+       ``error_first``. STATUS is selected in the data phase as a taken transfer that is none of
+       BLOCK_CFG, INFO and COEF.
+     - column bench: reads and writes of 0x044, 0x844 and 0xC44 at every size; the ECO stage's
+       timing step and sign-off ``slack`` on the AHB-Lite input paths
+   * - E2
+     - With release 1.3's RTL in rtl/ and the base taken from the history, the frozen design's
+       RTL no longer rebuilds its own database, a ``git clone --depth 1`` stops at the base
+       target, and CI builds and proves a design that will never be made.
+     - high
+     - rtl/, tb/ and the flow scripts stay release 1.2's. The RTL and bench changes are patches
+       in eco/ that make applies to a copy. Each level has its own ECO sign-off configuration
+       with the same locked limits, a ``[frozen]`` table and its own targets.
+     - signoff/mac_tile_1_3.toml and signoff/mac_column_1_3.toml; ``signoff lock`` with rtl/
+       and tb/ unchanged
+   * - E3
+     - Nothing ties the rebuilt base to the released one. Release 1.2's DEF and GDS are not
+       committed, so a rebuild that moves one fill cell by one site keeps every figure within
+       the record's 2%. ``frozen`` and the mask list then compare against that rebuild and
+       pass, and the metal masks are made for other base layers.
+     - high
+     - The base build fails unless each level's routed DEF and Liberty views equal run
+       whole-8's byte for byte, by SHA-256 digests kept in the run record.
+     - the base target in ``make signoff``, to be shown failing once on a changed digest
+   * - E4
+     - The rule that a set wins over a clear on one edge cannot apply to ``cfg_drop``, because
+       AHB-Lite ends one data phase an edge and a dropped BLOCK_CFG write never ends with a
+       STATUS write. For ``err`` it depends on the edge: set from ``error_first`` it meets no
+       clear, but set from the refused address phase it meets one when that phase is taken
+       behind a STATUS write.
+     - low
+     - The interface specification names the edge on which ``err`` is set and states that
+       ``cfg_drop`` meets no clear. The test of a set meeting a clear aims at ``err``.
+     - column bench: a directed case of a refused address phase taken behind a STATUS write
+   * - E5
+     - The spare flop (SDFHx1) has only a QN output, which is also its scan output. The new
+       loads join the net that carries the chain to the next scan input, that net is rerouted,
+       and shift hold at FF (+7.4 ps in release 1.2) can move.
+     - low
+     - The new logic reads QN, and the ECO stage times the rerouted scan nets for hold in shift.
+     - the ECO stage's timing in shift; sign-off hold in shift; the scan shift simulation
+   * - E6
+     - With the coefficient index change the tile's ``op_ctrl[3]`` and ``op_ctrl[11]`` reach no
+       register, and with the revision field ``ahb_hrdata[16]`` is no longer constant, so
+       sign-off's ``structure`` fails on the shared allow lists.
+     - low
+     - The release 1.3 configurations carry their own allow lists, with a reason for each entry.
+     - ``structure`` under the release 1.3 configurations' own allow lists
+
+Also raised with it: each pool holds one flop, so the two STATUS bits sit in two pools, and in
+the release 1.2 trials a cone spread over two pools with an ``ahb_hwdata`` path between them
+missed setup by 136.9 and 198.7 ps. The draft patch is therefore timed before the change goes further.
