@@ -333,3 +333,98 @@ the products and the chain input are zero anyway; in the column, three mutants t
 a clock gate open more often (the wake term stuck at 1, the control reset register stuck at 0,
 the reset term of the gate inverted), which by the specification changes no port. Their
 equivalence proofs did not finish in the sign-off command's time, so they count as survivors.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the column's function after the masks. It keeps release 1.2's base layers
+(design of commit 916584c, run whole-8) and changes only metal and via layers, on the spare cells
+of the section above. It is the first release whose RTL differs from the RTL that its base layers
+were built from. Ports, pins and their order, outlines, latency, throughput, clocks, modes, the
+resets of the datapath, the clock gate conditions and the number and length of the scan chains
+stay as they are. The interface specification gives each new item fully.
+
+The change
+~~~~~~~~~~
+
+=================  ====================================================  ==================================================
+item               change                                                reason from the fabric's use
+=================  ====================================================  ==================================================
+revision           INFO bits 19:16 read 1, where releases 1.0 to 1.2     Software tells the releases apart from a read of
+                   read 0                                                INFO. A later metal change raises it.
+STATUS at 0x044    read and write-one-to-clear, bit 0 ``err`` set by     The fabric's configuration controller posts its
+                   every ERROR response, bit 1 ``cfg_drop`` set by       writes and passes no ERROR response back to the
+                   every BLOCK_CFG write dropped for a mode field of 6   software, and a dropped mode write is silent, so
+                   or 7                                                  software could see neither.
+coefficient index  ``coef_index`` at or above ``COEF_DEPTH`` selects     The fabric's compiler steps ``coef_index`` with a
+                   entry ``coef_index`` mod ``COEF_DEPTH``, where it     counter over 16 steps, and with an 8-entry bank
+                   read 0                                                half of such a loop read zeros.
+=================  ====================================================  ==================================================
+
+What it takes from the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient index lands in the tile and the other two items in the top's AHB-Lite slave in
+the south band.
+
+=====  ====================================================================================
+level  connections and spares
+=====  ====================================================================================
+tile   one tie connection per block, on the term of ``coef_index[3]`` in the decode of the
+       registered bank select, which at ``COEF_DEPTH`` = 8 is tied off
+top    a buffer from the net that drives ``ahb_hrdata[12]`` (INFO's count bit, which is
+       exactly a read of INFO in its data phase) onto ``ahb_hrdata[16]``, whose tie is
+       disconnected
+top    an address-phase compare of ``ahb_haddr[11:2]`` for 0x044, which takes STATUS out of
+       ``refused`` on the AHB-Lite input path, within its 500 ps budget
+top    two state bits on spare flops in two pools, read from QN
+top    gates for set, clear, the synchronous clear from ``ahb_hresetn`` and the read
+=====  ====================================================================================
+
+The compare has to be in the address phase, because the ERROR response comes straight from the
+registered ``error_first`` and nothing decoded in the data phase can undo it. In the data phase
+STATUS is selected as a taken transfer that is none of BLOCK_CFG, INFO and COEF, from registers
+that the slave already holds. The spare flop has no reset pin, so ``ahb_hresetn`` clears the bits
+through their D logic. Its only output is QN, which is also its scan output, so the new logic
+reads QN and the rerouted scan nets are timed again for hold in shift.
+
+Each level's patch is drafted from release 1.2's netlist, counted by type against the free spares
+within reach (20 um in the tile, 40 um in the top) and timed before anything else. The fit record
+(runs/release_1_3_fit.rst) gives the exact counts. If a patch does not fit, the change needs new
+base layers, which is recorded and reported. The function is not cut to make it fit.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+rtl/, tb/ and the flow scripts stay release 1.2's, so make rebuilds the released base and CI goes
+on building and proving it. ``make signoff`` first rebuilds release 1.2's routed databases and
+fails unless each level's routed DEF and Liberty views equal run whole-8's byte for byte, by
+SHA-256 digests kept in the run record. ``frozen`` and the mask list compare against this
+rebuild, and only the digests tie it to the released masks.
+
+The RTL and bench changes are patches in eco/release_1_3/, which make applies to a copy. The copy
+is synthesized, and that netlist is the reference for ``equiv``. Each level's layout patch is
+written from the change of RTL, by hand or by resynthesis of the changed cones against the pool
+library, and committed with its generator. The ECO stage maps it onto spares and routes only the
+changed nets with every other wire held. For this release it also has a timing step, which times
+the patched paths at SS and FF, in func and in shift, on its own extraction and fails on a miss.
+A miss is fixed with spares only (a pool nearer the cone, buffers, the LVT copies), never with a
+new cell.
+
+How it is accepted
+~~~~~~~~~~~~~~~~~~
+
+Each level has an ECO sign-off configuration of its own (signoff/mac_tile_1_3.toml and
+signoff/mac_column_1_3.toml) with the same locked limits, a ``[frozen]`` table with
+``keep = ["base_layers", "pins", "pin_order", "outline"]`` against the rebuilt release 1.2
+database, its own targets and its own allow lists. The tile's ``op_ctrl[3]`` and ``op_ctrl[11]``
+become unread inputs and ``ahb_hrdata[16]`` is no longer a constant output. Each runs the full
+sign-off on the patched database: ``frozen``, ``equiv`` against the synthesis of the patched RTL,
+``rtl`` against the patched RTL, and ``gatesim`` and the bench checks with the patched
+bench. The column reads the patched tile's GDS and views, and its ``levels`` check reads the
+tile's ECO run.
+
+The mask list comes from a layer-by-layer comparison of each level's GDS with the rebuilt release
+1.2 GDS. Only metal and via layers may differ. The tile's LEF and the pin order of both levels
+must be the same files as release 1.2's, and the base's own sign-off configurations must still
+pass on the base.
