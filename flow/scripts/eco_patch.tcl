@@ -12,7 +12,8 @@ set reach [expr {$::env(SPARE_REACH) * $dbu}]
 
 # Patch lines: gate NAME MASTER | net NAME | pin INSTANCE-OR-GATE PIN NET | open INSTANCE PIN |
 # redrive NET NEW-NET, which moves every load of NET but scan inputs and the patch's gates.
-# NET may be tie_hi or tie_lo on a gate's input (the ties of the spare's own pool), or
+# NET may be tie_hi or tie_lo on an input (a gate's own pool's ties, or for a placed cell the
+# nearest pool's), or
 # @INSTANCE/PIN, the net on that pin of the release database.
 set gates [dict create]
 set new_nets {}
@@ -219,11 +220,37 @@ foreach name $new_nets {
   odb::dbNet_create $block $name
   dict set changed $name 1
 }
+# A pin of a placed cell tied off takes the tie of the nearest pool, within reach
+proc eco_nearest_tie {name inst} {
+  set block [ord::get_db_block]
+  set master [dict get {tie_hi TIEHI* tie_lo TIELO*} $name]
+  lassign [eco_centre $inst] x y
+  set best ""
+  set best_distance 0
+  foreach tie [$block getInsts] {
+    if {![string match spare_* [$tie getName]] || ![string match $master [[$tie getMaster] getName]]} continue
+    lassign [eco_centre $tie] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tie
+      set best_distance $distance
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  if {$best eq "" || $best_distance > $::env(SPARE_REACH) * $dbu} {
+    error "eco_patch: FAIL no pool's $name within reach of [$inst getName]"
+  }
+  regexp {^(spare_\d+)_} [$best getName] -> pool
+  puts [format "eco_patch: %s of %s from %s, %.2f um" $name [$inst getName] $pool [expr {double($best_distance) / $dbu}]]
+  return ${pool}_$name
+}
+
 proc eco_net {name inst} {
   set block [ord::get_db_block]
-  if {$name in {tie_hi tie_lo}} {
-    regexp {^(spare_\d+)_} [$inst getName] -> pool
+  if {$name in {tie_hi tie_lo} && [regexp {^(spare_\d+)_} [$inst getName] -> pool]} {
     set name ${pool}_$name
+  } elseif {$name in {tie_hi tie_lo}} {
+    set name [eco_nearest_tie $name $inst]
   }
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco_patch: no net $name" }
