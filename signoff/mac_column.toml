@@ -1,4 +1,4 @@
-include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml"]
+include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml", "signoff/mac_column_release_1_2.toml"]
 
 [vars]
 design = "design.json"

@@ -1,7 +1,7 @@
 # A metal-only change of the column (flow variant $change), judged against the release database.
 # The release column with a changed tile has a configuration of its own (mac_column_tile_eco),
 # whose tile variables these are; here they name the release tile.
-include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml"]
+include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml", "signoff/mac_column_release_1_2.toml"]
 name = "mac_column"
 
 [vars]

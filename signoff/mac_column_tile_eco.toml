@@ -4,7 +4,7 @@
 # sign-off refuses a start that is the final layout's own file, so frozen starts from the database
 # that the release column's sign-off run read from that DEF (its layout/final.odb). Frozen sees the
 # tile as one cell; the tile's run, which levels reads, holds the tile's own frozen check.
-include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml"]
+include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml", "signoff/mac_column_release_1_2.toml"]
 name = "mac_column"
 
 [vars]

@@ -1,5 +1,5 @@
 # Modes, port budgets and scan of the tile, shared by its release run and its metal-only changes
-design = "designs/mac_tile.json"
+design = "$design"
 
 [[mode]]
 name = "func"

@@ -3,6 +3,7 @@ include = ["signoff/mac_tile.limits.toml", "signoff/mac_tile_common.toml"]
 name = "mac_tile"
 
 [vars]
+design = "designs/mac_tile.json"
 eco = "tile_accumulator_enable"
 release = "build/mac_tile/flow/results/asap7/mac_tile/base"
 
