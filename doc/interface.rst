@@ -352,9 +352,9 @@ address         name          access  contents
 + 4e
 ==============  ============  ======  ===============================================================
 
-Unlisted bits of INFO read as 0. INFO reads 0x0001_1008 in release 1.3. The ``revision`` field
-is added in release 1.3 with the value 1. In releases 1.0 to 1.2 bits 19:16 read 0 and INFO
-reads 0x0000_1008. STATUS is added in release 1.3.
+Unlisted bits of INFO read as 0. INFO bits 19:16, ``revision``, read 1, so INFO reads
+0x0001_1008. Added in release 1.3. In releases 1.0 to 1.2 bits 19:16 read 0 and INFO reads
+0x0000_1008. STATUS is also added in release 1.3.
 
 BLOCK_CFG fields (unlisted bits read as 0 and ignore writes; reset value 0):
 
