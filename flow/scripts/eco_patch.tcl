@@ -13,7 +13,7 @@ set reach [expr {$::env(SPARE_REACH) * $dbu}]
 # Patch lines: gate NAME MASTER | net NAME | pin INSTANCE-OR-GATE PIN NET | open INSTANCE PIN |
 # redrive NET NEW-NET, which moves every load of NET but scan inputs and the patch's gates.
 # NET may be tie_hi or tie_lo on an input (a gate's own pool's ties, or for a placed cell the
-# nearest pool's), or
+# nearest pool's), or @GATE/PIN, the net on a patch gate's own pin once it has its spare, or
 # @INSTANCE/PIN, the net on that pin of the release database.
 set gates [dict create]
 set new_nets {}
@@ -58,6 +58,9 @@ close $patch
 proc eco_reference {name} {
   if {![string match @* $name]} { return $name }
   if {![regexp {^@(.+)/([^/]+)$} $name -> owner pin]} { error "eco_patch: bad reference $name" }
+  # A patch gate's own pin is known once the gate has its spare (a spare flop's QN keeps its
+  # scan net, which the new logic joins)
+  if {[dict exists $::gates $owner]} { return $name }
   set inst [[ord::get_db_block] findInst $owner]
   if {$inst eq "NULL"} { error "eco_patch: no instance $owner" }
   set iterm [$inst findITerm $pin]
@@ -197,6 +200,8 @@ dict for {gate master} $gates {
   if {$best eq ""} {
     lappend failures "$gate: no free $master is left"
   } elseif {$best_distance > $reach} {
+    # Kept as the gate's place for the gates after it, so that one run lists every miss
+    dict set mapping $gate $best
     lappend used $best
     lappend failures [format "%s: the nearest free %s, %s, lies %.2f um from %s, beyond the reach of %s um" \
       $gate $master [$best getName] [expr {double($best_distance) / $dbu}] $where $::env(SPARE_REACH)]
@@ -213,6 +218,17 @@ if {[llength $failures]} {
   }
   error "eco_patch: [llength $failures] gates have no free spare of their type within reach"
 }
+
+# References to the patch gates' own pins, now that each has its spare
+set pins [lmap entry $pins {
+  lassign $entry owner pin net_name
+  if {[regexp {^@(.+)/([^/]+)$} $net_name -> gate gate_pin]} {
+    set iterm [[dict get $mapping $gate] findITerm $gate_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_patch: $gate/$gate_pin has no net on its spare" }
+    set net_name [[$iterm getNet] getName]
+  }
+  list $owner $pin $net_name
+}]
 
 # Connections
 set changed [dict create]
