@@ -14,6 +14,8 @@ include tests/cases/spare_checks.mk
 include tests/cases/eco_checks.mk
 include tests/cases/eco_cone.mk
 include tests/cases/flow_checks.mk
+include eco/release_1_3/source.mk
+include eco/release_1_3/release.mk
 
 SIGNOFF ?= signoff
 comma := ,

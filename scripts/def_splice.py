@@ -489,11 +489,32 @@ def report_failure(command, problems):
         print(f"{command}: FAIL {problem}")
 
 
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN"}
+
+
 def timed(arguments):
     """The changed nets that a path can run through in a DEF: those that it holds with a driver
-    and a load, less the pools' tie nets."""
+    and a load, less the pools' tie nets. With --outputs, also the output nets of the cells
+    that a changed net reaches, so that a pin tied off is timed through the cell it ties."""
     nets = Def(arguments.def_file).by_name("NETS")
     names = read_net_list(arguments.nets)
+    if arguments.outputs:
+        changed = set(names)
+        reached = set()
+        by_cell = {}
+        for name, entry in nets.items():
+            for connection in Net(entry).connections:
+                cell, _, pin = connection.partition(" ")
+                by_cell.setdefault(cell, []).append((pin, name))
+        for name in names:
+            if name not in nets:
+                continue
+            for connection in Net(nets[name]).connections:
+                cell, _, pin = connection.partition(" ")
+                if cell == "PIN" or pin in OUTPUT_PINS or cell.startswith("spare_"):
+                    continue
+                reached.update(net for cell_pin, net in by_cell.get(cell, []) if cell_pin in OUTPUT_PINS)
+        names = names + sorted(reached - changed)
     kept = [name for name in names
             if name in nets and len(Net(nets[name]).connections) >= 2
             and not re.match(r"spare_\d+_tie_(hi|lo)$", name)]
@@ -518,6 +539,8 @@ def main():
     timed_parser = commands.add_parser("timed", help="print the changed nets that a path can run through")
     timed_parser.add_argument("def_file", metavar="def", help="DEF of the release or of the change")
     timed_parser.add_argument("nets", help="changed nets, one a line")
+    timed_parser.add_argument("--outputs", action="store_true",
+                              help="add the output nets of the placed cells that the changed nets reach")
     arguments = parser.parse_args()
     try:
         if arguments.command == "splice":

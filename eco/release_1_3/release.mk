@@ -1,0 +1,82 @@
+# Release 1.3: release 1.2's base layers, rebuilt from this checkout and tied to the released ones
+# by digest, with a change of function in the metal layers of each level.
+
+RELEASE_1_3_TILE_ECO = eco/release_1_3/tile_coef_index.eco
+RELEASE_1_3_COLUMN_ECO = eco/release_1_3/column_status.eco
+RELEASE_1_3_TILE_NAME = $(basename $(notdir $(RELEASE_1_3_TILE_ECO)))
+RELEASE_1_3_TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/mac_tile/$(RELEASE_1_3_TILE_NAME)
+RELEASE_1_3_TILE_VIEWS = $(TILE_BUILD)/views_$(RELEASE_1_3_TILE_NAME)
+RELEASE_1_3_TILE_OUT = build/signoff/mac_tile_1_3
+RELEASE_1_3_TIMING = $(RELEASE_1_3)/timing
+
+.PHONY: release-1-2-layout-digests release-1-2-view-digests case-release-digests case-lef-same release-1-3-synth \
+  release-1-3-tile release-1-3-tile-timing release-1-3-tile-views-check release-1-3-signoff-tile \
+  release-1-3-column release-1-3
+
+# Base
+# The rebuilt base must be release 1.2's byte for byte: the routed DEFs and the tile's views right
+# after the layout, the column's Liberty views once its sign-off parasitics exist
+release-1-2-layout-digests:
+	sha256sum --check --strict runs/release_1_2_layout.sha256
+
+release-1-2-view-digests:
+	sha256sum --check --strict runs/release_1_2_views.sha256
+
+# The same check on a list with one digit of the tile's DEF digest changed
+case-release-digests:
+	mkdir -p $(CASE_LOG)
+	awk -v OFS="  " 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' \
+	  runs/release_1_2_layout.sha256 > $(CASE_LOG)/changed.sha256
+	$(call expect_failure,$@,sha256sum --check --strict $(CASE_LOG)/changed.sha256,FAILED)
+	grep "FAILED" $(CASE_LOG)/$@.log
+
+# A pin moved by one track, and the same pins in another order
+case-lef-same:
+	python3 scripts/lef_same.py tests/cases/lef_same/release.lef tests/cases/lef_same/reordered.lef
+	$(call expect_failure,$@,python3 scripts/lef_same.py tests/cases/lef_same/release.lef tests/cases/lef_same/moved.lef,pin a differs)
+
+# Reference for equivalence: the patched RTL, synthesized as release 1.2's was
+release-1-3-synth: release-1-3-source
+	$(MAKE) tile-synth TILE_RUN=release_1_3/mac_tile TILE_SOURCES=$(CURDIR)/$(RELEASE_1_3)/mac_tile.json \
+	  TILE_RTL="$(wildcard $(CURDIR)/$(RELEASE_1_3_SRC)/rtl/*.sv)"
+
+# Tile
+# The change, its views, and its timing through the patched paths in the column
+release-1-3-tile:
+	$(MAKE) tile-metal-eco tile-eco-views ECO=$(RELEASE_1_3_TILE_ECO)
+	$(MAKE) release-1-3-tile-timing release-1-3-tile-views-check
+
+# The changed nets and the cells that they reach, at SS and FF in both modes, on the flow's own
+# extraction of the changed tile and of the release column
+release-1-3-tile-timing:
+	mkdir -p $(RELEASE_1_3_TIMING)
+	$(call extract_spef,$(COLUMN_ECO_RESULTS)/6_final.def,$(RELEASE_1_3_TIMING)/column.spef,$(abspath $(COLUMN_TILE_LEF)))
+	python3 scripts/def_splice.py timed --outputs $(RELEASE_1_3_TILE_RESULTS)/6_final.def \
+	  $(TILE_BUILD)/eco/$(RELEASE_1_3_TILE_NAME)/changed_nets.txt > $(RELEASE_1_3_TIMING)/tile_nets.txt
+	python3 scripts/flat_timing.py --task through --nets $(RELEASE_1_3_TIMING)/tile_nets.txt \
+	  --instances "$(TILE_PREFIXES)" --top-netlist $(COLUMN_ECO_RESULTS)/6_final.v \
+	  --tile-netlist $(RELEASE_1_3_TILE_RESULTS)/6_final.v --top-spef $(RELEASE_1_3_TIMING)/column.spef \
+	  --tile-spef $(RELEASE_1_3_TILE_VIEWS)/mac_tile.spef \
+	  --sdc func=constraints/mac_column_func.sdc --sdc shift=constraints/mac_column_shift.sdc \
+	  --runs "func:SS:setup,hold func:FF:setup,hold shift:SS:setup,hold shift:FF:setup,hold" \
+	  --out $(RELEASE_1_3_TIMING)/tile
+
+# The tile's LEF and pin order are release 1.2's. The abstract written from the changed tile lists
+# the supply pins at the other end of the file, so it is compared pin by pin, and release 1.2's
+# file stays the one that the column and the hand-off read.
+release-1-3-tile-views-check:
+	python3 scripts/lef_same.py $(TILE_VIEWS)/mac_tile.lef $(RELEASE_1_3_TILE_VIEWS)/mac_tile.lef
+	python3 scripts/pin_order.py $(TILE_BUILD)/def/6_final.def --out $(RELEASE_1_3_TIMING)/mac_tile_1_2.pins
+	python3 scripts/pin_order.py $(RELEASE_1_3_TILE_RESULTS)/6_final.def --out $(RELEASE_1_3_TIMING)/mac_tile_1_3.pins
+	cmp $(RELEASE_1_3_TIMING)/mac_tile_1_2.pins $(RELEASE_1_3_TIMING)/mac_tile_1_3.pins
+
+release-1-3-signoff-tile:
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_tile_1_3.toml --out $(RELEASE_1_3_TILE_OUT)
+
+# Column
+# The top's change does not fit the spares within reach of the AHB-Lite slave, so this stops at the
+# patch stage with the list of gates that found no spare (runs/release_1_3_fit.rst)
+release-1-3-column:
+	$(MAKE) column-metal-eco ECO=$(RELEASE_1_3_COLUMN_ECO) COLUMN_TILE_GDS=$(RELEASE_1_3_TILE_RESULTS)/6_final.gds
+
+release-1-3: release-1-2-layout-digests release-1-3-synth release-1-3-tile release-1-3-signoff-tile
