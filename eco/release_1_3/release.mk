@@ -39,6 +39,7 @@ case-lef-same:
 release-1-3-synth: release-1-3-source
 	$(MAKE) tile-synth TILE_RUN=release_1_3/mac_tile TILE_SOURCES=$(CURDIR)/$(RELEASE_1_3)/mac_tile.json \
 	  TILE_RTL="$(wildcard $(CURDIR)/$(RELEASE_1_3_SRC)/rtl/*.sv)"
+	$(MAKE) column-synth COLUMN_BUILD=$(RELEASE_1_3)/mac_column COLUMN_RTL="$(sort $(wildcard $(RELEASE_1_3_SRC)/rtl/*.sv))"
 
 # Tile
 # The change, its views, and its timing through the patched paths in the column
