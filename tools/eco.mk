@@ -5,6 +5,10 @@
 ECO ?=
 ECO_NAME = $(basename $(notdir $(ECO)))
 ECO_THREADS ?= 4
+# Largest distance from a changed cell to the spare that it takes, in um, as the spare count
+# measures it at each level
+TILE_SPARE_REACH ?= 20
+COLUMN_SPARE_REACH ?= 40
 # Largest load that a change may add to one clock net, in fF of extracted capacitance
 ECO_CLOCK_LOAD_LIMIT ?= 0.25
 ECO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -47,7 +51,7 @@ TILE_ECO_RESULTS = $(TILE_BUILD)/flow/results/asap7/mac_tile/$(ECO_NAME)
 TILE_ECO_WORK = $(TILE_BUILD)/eco/$(ECO_NAME)
 
 tile-metal-eco: eco-name
-	$(call metal_eco,$(TILE_FLOW),$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_WORK),,6_final,20,M6,$(TILE_SPEF))
+	$(call metal_eco,$(TILE_FLOW),$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_WORK),,6_final,$(TILE_SPARE_REACH),M6,$(TILE_SPEF))
 	mkdir -p $(TILE_BUILD)/def
 	cp -p $(TILE_ECO_RESULTS)/6_final.def $(TILE_BUILD)/def/6_final_$(ECO_NAME).def
 
@@ -68,7 +72,7 @@ COLUMN_METAL_ORFS = $(subst FLOW_VARIANT=$(or $(COLUMN_VARIANT),base),FLOW_VARIA
 column-metal-eco: eco-name
 	mkdir -p $(COLUMN_METAL_WORK)
 	$(call extract_spef,$(COLUMN_ECO_RESULTS)/6_final.def,$(COLUMN_METAL_WORK)/release.spef,$(abspath $(COLUMN_TILE_LEF)))
-	$(call metal_eco,$(COLUMN_METAL_ORFS),$(CURDIR)/$(COLUMN_ECO_RESULTS),$(CURDIR)/$(COLUMN_METAL_RESULTS),$(CURDIR)/$(COLUMN_METAL_WORK),$(abspath $(COLUMN_TILE_LEF)),6_final,40,M7,$(CURDIR)/$(COLUMN_METAL_WORK)/release.spef)
+	$(call metal_eco,$(COLUMN_METAL_ORFS),$(CURDIR)/$(COLUMN_ECO_RESULTS),$(CURDIR)/$(COLUMN_METAL_RESULTS),$(CURDIR)/$(COLUMN_METAL_WORK),$(abspath $(COLUMN_TILE_LEF)),6_final,$(COLUMN_SPARE_REACH),M7,$(CURDIR)/$(COLUMN_METAL_WORK)/release.spef)
 
 # The release column with a changed tile: its own layout, merged with the changed tile's GDS, and
 # compared with the release everywhere but inside the tile
