@@ -11,7 +11,7 @@ RELEASE_1_3_TIMING = $(RELEASE_1_3)/timing
 
 .PHONY: release-1-2-layout-digests release-1-2-view-digests case-release-digests case-lef-same release-1-3-synth \
   release-1-3-tile release-1-3-tile-timing release-1-3-tile-views-check release-1-3-signoff-tile \
-  release-1-3-column release-1-3
+  release-1-3-column release-1-3-column-timing release-1-3
 
 # Base
 # The rebuilt base must be release 1.2's byte for byte: the routed DEFs and the tile's views right
@@ -79,5 +79,19 @@ release-1-3-signoff-tile:
 # patch stage with the list of gates that found no spare (runs/release_1_3_fit.rst)
 release-1-3-column:
 	$(MAKE) column-metal-eco ECO=$(RELEASE_1_3_COLUMN_ECO) COLUMN_TILE_GDS=$(RELEASE_1_3_TILE_RESULTS)/6_final.gds
+	$(MAKE) release-1-3-column-timing ECO=$(RELEASE_1_3_COLUMN_ECO)
+
+# The top's changed nets and the cells that they reach, with release 1.3's tile, on the flow's own
+# extraction of both levels (ECO=... names another draft of the change)
+release-1-3-column-timing:
+	mkdir -p $(RELEASE_1_3_TIMING)
+	python3 scripts/def_splice.py timed --outputs $(COLUMN_METAL_RESULTS)/6_final.def \
+	  $(COLUMN_METAL_WORK)/changed_nets.txt > $(RELEASE_1_3_TIMING)/$(ECO_NAME)_nets.txt
+	python3 scripts/flat_timing.py --task through --nets $(RELEASE_1_3_TIMING)/$(ECO_NAME)_nets.txt \
+	  --top-netlist $(COLUMN_METAL_RESULTS)/6_final.v --tile-netlist $(RELEASE_1_3_TILE_RESULTS)/6_final.v \
+	  --top-spef $(COLUMN_METAL_WORK)/eco.spef --tile-spef $(RELEASE_1_3_TILE_VIEWS)/mac_tile.spef \
+	  --sdc func=constraints/mac_column_func.sdc --sdc shift=constraints/mac_column_shift.sdc \
+	  --runs "func:SS:setup,hold func:FF:setup,hold shift:SS:setup,hold shift:FF:setup,hold" \
+	  --out $(RELEASE_1_3_TIMING)/$(ECO_NAME)
 
 release-1-3: release-1-2-layout-digests release-1-3-synth release-1-3-tile release-1-3-signoff-tile
