@@ -633,6 +633,19 @@ def run(arguments):
         faults.append(f"no spare of {' '.join(item for item in POOL if item not in reach)}")
     if in_use:
         print(f"spares connected beyond their ties: {len(in_use)}, such as {', '.join(in_use[:5])}")
+    used = collections.Counter(spares[instance] for instance in in_use)
+    print("in use and free by master: " + ", ".join(
+        f"{item} {used[item]}/{counts[item] - used[item]}" for item in sorted(counts, key=natural)
+        if kind(item) != "tie cell"))
+    tie_loads = []
+    for number in sorted(pools):
+        for tie in (f"spare_{number}_tie_hi", f"spare_{number}_tie_lo"):
+            others = [connection for connection in layout.nets.get(tie, [])
+                      if not str(connection[0]).startswith("spare_")] if tie in layout.nets else []
+            if others:
+                tie_loads.append(f"{tie} {len(others)}")
+    if tie_loads:
+        print(f"pool ties on other cells' pins: {', '.join(tie_loads)}")
 
     # Spare flops on the scan chains, scan enable and clock
     flops = sorted(instance for instance, item in spares.items() if kind(item) == "scan flop")
