@@ -101,8 +101,9 @@ early-tile: tile-placed-def
 early-column: column-synth
 	$(call run_signoff,signoff/mac_column.toml --early $(COLUMN_NETLIST),early_column,SIGNOFF PARTIAL)
 
-# Full rebuild of both levels and the whole sign-off, tile first
-signoff: signoff-tile signoff-column own-checks
+# Full rebuild of both levels of release 1.2, checked byte for byte against its digests, its whole
+# sign-off, then release 1.3's change on it
+signoff: signoff-tile signoff-column own-checks release-1-2-views release-1-3
 
 signoff-tile:
 	$(MAKE) tile-place tile-cts tile-route tile-final tile-def DEF_STAGE=6_final tile-views
@@ -110,7 +111,13 @@ signoff-tile:
 
 signoff-column:
 	$(MAKE) column-eco
+	$(MAKE) release-1-2-layout-digests case-release-digests
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column.toml --out $(COLUMN_OUT)
+
+# The column's Liberty views come from its sign-off parasitics
+release-1-2-views:
+	$(MAKE) column-views
+	$(MAKE) release-1-2-view-digests
 
 own-checks:
 	python3 scripts/flat_timing.py $(FLAT_INPUTS) --sdc func=constraints/mac_column_func.sdc \

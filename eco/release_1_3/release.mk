@@ -11,7 +11,7 @@ RELEASE_1_3_TIMING = $(RELEASE_1_3)/timing
 
 .PHONY: release-1-2-layout-digests release-1-2-view-digests case-release-digests case-lef-same release-1-3-synth \
   release-1-3-tile release-1-3-tile-timing release-1-3-tile-views-check release-1-3-signoff-tile \
-  release-1-3-column release-1-3-column-timing release-1-3
+  release-1-3-column release-1-3-column-timing release-1-3-own-checks release-1-3
 
 # Base
 # The rebuilt base must be release 1.2's byte for byte: the routed DEFs and the tile's views right
@@ -94,4 +94,23 @@ release-1-3-column-timing:
 	  --runs "func:SS:setup,hold func:FF:setup,hold shift:SS:setup,hold shift:FF:setup,hold" \
 	  --out $(RELEASE_1_3_TIMING)/$(ECO_NAME)
 
-release-1-3: release-1-2-layout-digests release-1-3-synth release-1-3-tile release-1-3-signoff-tile
+# The own checks on the release column with release 1.3's tile, from the tile's release 1.3 sign-off
+# run: flat timing in both modes, clock spread, the scan shift through all 16 chains, SLVT, the
+# tile's drop map and its spares in use
+RELEASE_1_3_FLAT = --top-netlist $(COLUMN_OUT)/layout/final.v --tile-netlist $(RELEASE_1_3_TILE_OUT)/layout/final.v \
+  --top-spef '$(COLUMN_OUT)/parasitics/{corner}.spef' --tile-spef '$(RELEASE_1_3_TILE_OUT)/parasitics/{corner}.spef'
+RELEASE_1_3_CHECKS = build/own_checks/release_1_3
+
+release-1-3-own-checks:
+	python3 scripts/flat_timing.py $(RELEASE_1_3_FLAT) --sdc func=constraints/mac_column_func.sdc \
+	  --sdc shift=constraints/mac_column_shift.sdc --out $(RELEASE_1_3_CHECKS)/flat
+	python3 scripts/flat_timing.py --task skew $(RELEASE_1_3_FLAT) --sdc func=constraints/mac_column_func.sdc \
+	  --out $(RELEASE_1_3_CHECKS)/skew
+	python3 scripts/slvt_share.py tile=$(RELEASE_1_3_TILE_OUT)/layout/final.v column=$(COLUMN_OUT)/layout/final.v
+	python3 scripts/scan_shift_sim.py $(COLUMN_OUT)/layout/final.v $(RELEASE_1_3_TILE_OUT)/layout/final.v --chains 16 \
+	  --work $(RELEASE_1_3_CHECKS)/scan
+	python3 scripts/ir_maps.py $(RELEASE_1_3_TILE_OUT)/ir --out $(RELEASE_1_3_CHECKS)/ir_tile
+	$(SPARE_CELLS) --level mac_tile --def $(RELEASE_1_3_TILE_RESULTS)/6_final.def --lef $(SPARE_LEFS) \
+	  --reach 20 --pools 15 --power $(RELEASE_1_3_TILE_OUT)/power/instances.tsv --out $(RELEASE_1_3_CHECKS)/spare_cells_tile.tsv
+
+release-1-3: release-1-2-layout-digests release-1-3-synth release-1-3-tile release-1-3-signoff-tile release-1-3-own-checks
