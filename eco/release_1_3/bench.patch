@@ -1,6 +1,14 @@
 --- a/tb/mac_column_tb.sv
 +++ b/tb/mac_column_tb.sv
-@@ -59,6 +59,8 @@
+@@ -48,6 +48,7 @@
+   localparam int GEN_CASES = 6;
+   localparam int GEN_DIRECTED = 7;
+   localparam int GEN_CANCEL = 8;
++  localparam int GEN_NAN = 9;
+ 
+   localparam int RING = 64;
+   localparam int MAX_CASES = 256;
+@@ -59,6 +60,8 @@
      bit write;
      logic [2:0] size;
      logic [31:0] data;
@@ -9,7 +17,7 @@
    } ahb_item_t;
  
    real period_ns;
-@@ -79,6 +81,8 @@
+@@ -79,6 +82,8 @@
    int casc_in_kind;
    int other_wait_pct;
    bit stimulus_on;
@@ -18,7 +26,15 @@
  
    logic [95:0] slot_op [RING][BLOCKS];
    logic [7:0] slot_ctrl [RING][BLOCKS];
-@@ -101,6 +105,9 @@
+@@ -88,6 +93,7 @@
+   int case_count;
+   int case_next [BLOCKS];
+   int case_mode;
++  int nan_step [BLOCKS];
+ 
+   // directed operands, held while a block's generator is GEN_DIRECTED
+   logic [95:0] directed_op [BLOCKS];
+@@ -101,6 +107,9 @@
    // AHB master
    ahb_item_t ahb_queue [$];
    logic [31:0] dp_data;
@@ -28,7 +44,55 @@
    bit head_driven;
  
    // figures
-@@ -286,6 +293,13 @@
+@@ -228,6 +237,36 @@
+     return {t, b1, a1, b0, a0};
+   endfunction
+ 
++  // A NaN with one fraction bit set, in each field and at each bit in turn, among finite
++  // fields: each bit alone decides between a NaN and a number or an infinity
++  function automatic logic [95:0] nan_operand(int mode, int step);
++    logic [95:0] op;
++    int fields;
++    int field;
++    int width;
++    int position;
++    fields = (mode == 3) ? 3 : 5;
++    field = step % fields;
++    position = step / fields;
++    op = (mode == 3) ? {fp32_value(), fp32_value(), fp32_value()}
++                     : {fp32_value(), half_value(mode == 5), half_value(mode == 5), half_value(mode == 5),
++                        half_value(mode == 5)};
++    if (mode == 3 || field == 4) begin
++      width = 23;
++      if (mode == 3)
++        op[32*field +: 32] = {1'($urandom), 8'hFF, 23'(1 << (position % width))};
++      else
++        op[95:64] = {1'($urandom), 8'hFF, 23'(1 << (position % width))};
++    end else if (mode == 4) begin
++      width = 10;
++      op[16*field +: 16] = {1'($urandom), 5'h1F, 10'(1 << (position % width))};
++    end else begin
++      width = 7;
++      op[16*field +: 16] = {1'($urandom), 8'hFF, 7'(1 << (position % width))};
++    end
++    return op;
++  endfunction
++
+   function automatic logic [95:0] int_operand();
+     logic [95:0] op;
+     op = random96();
+@@ -265,6 +304,10 @@
+       GEN_BF16: op = {fp32_value(), half_value(1), half_value(1), half_value(1), half_value(1)};
+       GEN_DIRECTED: op = directed_op[k];
+       GEN_CANCEL: op = cancel_operand(case_mode);
++      GEN_NAN: begin
++        op = nan_operand(case_mode, nan_step[k]);
++        nan_step[k]++;
++      end
+       GEN_CASES: begin
+         op = 0;
+         n = case_next[k];
+@@ -286,6 +329,13 @@
      logic [7:0] ctrl;
      if (gen_kind[k] == GEN_DIRECTED)
        return directed_ctrl[k];
@@ -42,7 +106,7 @@
      ctrl = ctrl_fixed;
      if (ctrl_random) begin
        ctrl = 8'($urandom);
-@@ -302,7 +316,8 @@
+@@ -302,7 +352,8 @@
      endcase
    endfunction
  
@@ -52,7 +116,7 @@
    task automatic fail(string message);
      if (!failed || keep_going > 0)
        $display("BENCH FAIL cycle %0d test %s: %s", cycle, test, message);
-@@ -310,7 +325,7 @@
+@@ -310,7 +361,7 @@
      if (keep_going > 0)
        keep_going--;
      else
@@ -61,7 +125,7 @@
    endtask
  
    // Clock
-@@ -389,6 +404,8 @@
+@@ -389,6 +440,8 @@
          void'(ahb_queue.pop_front());
        else if (model.taken) begin
          dp_data = item.data;
@@ -70,7 +134,7 @@
          void'(ahb_queue.pop_front());
        end
      end
-@@ -440,6 +457,14 @@
+@@ -440,6 +493,14 @@
                         ahb_hresp, model.dp_addr, model.dp_write));
        if (model.read_data_phase() && ahb_hrdata !== model.read_value(model.dp_addr))
          fail($sformatf("ahb_hrdata at %h expected %h got %h", model.dp_addr, model.read_value(model.dp_addr), ahb_hrdata));
@@ -85,7 +149,7 @@
      end
      if (model.config_defined && model.datapath_defined) begin
        products = 0;
-@@ -496,6 +521,8 @@
+@@ -496,6 +557,8 @@
      item.write = write;
      item.size = size;
      item.data = data;
@@ -94,10 +158,16 @@
      ahb_queue.push_back(item);
    endtask
  
-@@ -507,6 +534,20 @@
-     ahb_push(1, addr, 2'b10, 0, 3'b010, 0);
+@@ -503,8 +566,23 @@
+     ahb_push(1, addr, 2'b10, 1, 3'b010, data);
    endtask
  
++  // ahb_hwdata in a read's data phase carries random bits, which the slave must ignore
+   task automatic ahb_read(logic [11:0] addr);
+-    ahb_push(1, addr, 2'b10, 0, 3'b010, 0);
++    ahb_push(1, addr, 2'b10, 0, 3'b010, $urandom);
++  endtask
++
 +  // a word read whose data must be the given value
 +  task automatic ahb_read_expect(logic [11:0] addr, logic [31:0] value);
 +    ahb_item_t item;
@@ -106,16 +176,14 @@
 +    item.trans = 2'b10;
 +    item.write = 0;
 +    item.size = 3'b010;
-+    item.data = 0;
++    item.data = $urandom;
 +    item.check = 1;
 +    item.expected = value;
 +    ahb_queue.push_back(item);
-+  endtask
-+
+   endtask
+ 
    task automatic ahb_wait();
-     while (ahb_queue.size() != 0 || model.in_data_phase())
-       tick();
-@@ -561,6 +602,7 @@
+@@ -561,6 +639,7 @@
      stimulus_on = 0;
      ctrl_random = 0;
      ctrl_fixed = 0;
@@ -123,7 +191,7 @@
      casc_in_kind = 0;
      for (int k = 0; k < BLOCKS; k++)
        gen_kind[k] = GEN_ZERO;
-@@ -594,6 +636,32 @@
+@@ -594,6 +673,32 @@
        fail($sformatf("%s: tile %0d gate expected %s", where, t, open ? "open" : "closed"));
    endtask
  
@@ -156,7 +224,23 @@
    // Tests
  
    task automatic test_virus();
-@@ -792,6 +860,43 @@
+@@ -788,10 +893,59 @@
+       case_mode = mode;
+       tick(120);
+     end
++
++    // NaN fraction bits one at a time, in every field of each mode
++    special_pct = 0;
++    for (int mode = 3; mode <= 5; mode++) begin
++      for (int k = 0; k < BLOCKS; k++) begin
++        ahb_write(12'(4 * k), 32'(block_cfg(1, mode, 0, 0, 0, 0, 0, 0)));
++        gen_kind[k] = GEN_NAN;
++        nan_step[k] = 0;
++      end
++      case_mode = mode;
++      tick(((mode == 3) ? 3 * 23 : 5 * 23) + 20);
++    end
+     stop_traffic();
      tick(60);
    endtask
  
@@ -200,7 +284,7 @@
    // mode changes both ways with the chain on, including one-cycle episodes
    task automatic test_modes();
      int mode;
-@@ -850,12 +955,16 @@
+@@ -850,12 +1004,16 @@
              fail($sformatf("no chain read by an %s %s block from a %s block", en ? "enabled" : "disabled",
                             reader ? "floating-point" : "integer", source ? "floating-point" : "integer"));
          end
@@ -218,7 +302,7 @@
      load_coefficients();
      ahb_wait();
      casc_in_kind = 1;
-@@ -868,13 +977,18 @@
+@@ -868,13 +1026,18 @@
      start_traffic();
      tick(60);
  
@@ -239,7 +323,7 @@
      ahb_write(12'(4 * 9), 32'(block_cfg(1, 1, 0, 1, 0, 1, 1, 1)));
      ahb_read(12'(4 * 9));
      tick(40);
-@@ -893,6 +1007,7 @@
+@@ -893,6 +1056,7 @@
      // Its last operands before the reset were of the floating-point class, but the reset
      // cleared that history even though tile 3 was gated, so nothing is discarded.
      ahb_write(12'(4 * 6), 32'(block_cfg(1, 2, 1, 0, 0, 0, 1, 1)));
@@ -247,7 +331,7 @@
      gen_kind[6] = GEN_INT;
      tick(30);
      ahb_write(12'(4 * 6), 32'(block_cfg(0, 3, 0, 0, 0, 0, 0, 0)));
-@@ -900,16 +1015,24 @@
+@@ -900,16 +1064,24 @@
      tick(30);
  
      // ahb_hresetn alone during floating-point traffic: every block becomes a disabled M27
@@ -275,7 +359,7 @@
      ahb_write(12'(4 * 6), 32'(block_cfg(1, 0, 1, 1, 0, 0, 0, 0)));
      ahb_read(12'(4 * 6));
      ahb_wait();
-@@ -917,20 +1040,28 @@
+@@ -917,20 +1089,28 @@
      coef_use_pct = 100;
      tick(30);
      // the same with a longer configuration reset during integer traffic
@@ -306,7 +390,7 @@
    endtask
  
    // chains through disabled blocks, draining, and changes behind a closed gate
-@@ -1175,6 +1306,7 @@
+@@ -1175,6 +1355,7 @@
      ahb_read(12'h010);
      ahb_wait();
      tick(5);
@@ -314,7 +398,7 @@
  
      // transfers that are not taken: IDLE, BUSY, not selected, bus not ready
      ahb_push(1, 12'h018, 2'b00, 1, 3'b010, 32'h3);
-@@ -1212,6 +1344,141 @@
+@@ -1212,6 +1393,150 @@
      tick(40);
    endtask
  
@@ -396,6 +480,15 @@
 +    ahb_write(12'h400 + 12'(64 * 9 + 4), 32'h1);
 +    ahb_read_expect(STATUS, 32'h0);
 +
++    // the write data in a read's data phase is ignored
++    status_set_both();
++    ahb_push(1, STATUS, 2'b10, 0, 3'b010, 32'hFFFFFFFF);
++    ahb_push(1, 12'h008, 2'b10, 0, 3'b010, 32'hFFFFFFFF);
++    ahb_read_expect(STATUS, 32'h3);
++    ahb_write(STATUS, 32'h3);
++    ahb_push(1, 12'h00C, 2'b10, 0, 3'b010, 32'h0000000C);
++    ahb_read_expect(STATUS, 32'h0);
++
 +    // transfers that are not taken set nothing and clear nothing
 +    ahb_push(0, 12'h048, 2'b10, 1, 3'b010, 32'h0);
 +    ahb_push(1, 12'h048, 2'b00, 1, 3'b000, 32'h0);
@@ -456,7 +549,7 @@
    function automatic logic [95:0] impulse_integer();
      logic [95:0] op;
      op = 0;
-@@ -1386,11 +1653,14 @@
+@@ -1386,11 +1711,14 @@
      special_pct = 3;
      tick(80);
  
@@ -472,7 +565,7 @@
      ahb_hresetn = 0;
      for (int k = 0; k < BLOCKS; k += 3)
        ahb_read(12'(4 * k));
-@@ -1398,6 +1668,7 @@
+@@ -1398,6 +1726,7 @@
      gen_kind[9] = GEN_FP16;
      tick(6);
      ahb_hresetn = 1;
@@ -480,7 +573,7 @@
      ahb_wait();
      tick(20);
  
-@@ -1444,10 +1715,15 @@
+@@ -1444,10 +1773,15 @@
      casc_in_kind = 0;
      other_wait_pct = 0;
      stimulus_on = 0;
@@ -496,7 +589,7 @@
      head_driven = 0;
      model_errors = 0;
      products_checked = 0;
-@@ -1531,8 +1807,12 @@
+@@ -1531,8 +1865,12 @@
      tick(5);
      $display("FIGURE cycles %0d", cycle);
      $display("transfers %0d, errors %0d", model.transfers, model.errors);
@@ -698,7 +791,15 @@
  
 --- a/tb/mac_tile_tb.sv
 +++ b/tb/mac_tile_tb.sv
-@@ -60,6 +60,7 @@
+@@ -31,6 +31,7 @@
+   localparam int GEN_CASES = 6;
+   localparam int GEN_CANCEL = 7;
+   localparam int GEN_ODD_B = 8;
++  localparam int GEN_NAN = 9;
+ 
+   localparam int RING = 8;
+   localparam int MAX_CASES = 256;
+@@ -60,6 +61,7 @@
    int cfg_random_pct;
    bit stimulus_on;
    bit coef_sweep;
@@ -706,7 +807,63 @@
    int coef_sweep_index;
  
    logic [95:0] slot_op [RING][2];
-@@ -253,7 +254,7 @@
+@@ -69,6 +71,7 @@
+   int case_count;
+   int case_next [2];
+   int case_mode;
++  int nan_step [2];
+ 
+   int impulse_block;
+   logic [95:0] impulse_op;
+@@ -191,6 +194,36 @@
+     return {t, b1, a1, b0, a0};
+   endfunction
+ 
++  // A NaN with one fraction bit set, in each field and at each bit in turn, among finite
++  // fields: each bit alone decides between a NaN and a number or an infinity
++  function automatic logic [95:0] nan_operand(int mode, int step);
++    logic [95:0] op;
++    int fields;
++    int field;
++    int width;
++    int position;
++    fields = (mode == 3) ? 3 : 5;
++    field = step % fields;
++    position = step / fields;
++    op = (mode == 3) ? {fp32_value(), fp32_value(), fp32_value()}
++                     : {fp32_value(), half_value(mode == 5), half_value(mode == 5), half_value(mode == 5),
++                        half_value(mode == 5)};
++    if (mode == 3 || field == 4) begin
++      width = 23;
++      if (mode == 3)
++        op[32*field +: 32] = {1'($urandom), 8'hFF, 23'(1 << (position % width))};
++      else
++        op[95:64] = {1'($urandom), 8'hFF, 23'(1 << (position % width))};
++    end else if (mode == 4) begin
++      width = 10;
++      op[16*field +: 16] = {1'($urandom), 5'h1F, 10'(1 << (position % width))};
++    end else begin
++      width = 7;
++      op[16*field +: 16] = {1'($urandom), 8'hFF, 7'(1 << (position % width))};
++    end
++    return op;
++  endfunction
++
+   function automatic logic [95:0] int_operand();
+     logic [95:0] op;
+     op = random96();
+@@ -227,6 +260,10 @@
+       GEN_FP16: op = {fp32_value(), half_value(0), half_value(0), half_value(0), half_value(0)};
+       GEN_BF16: op = {fp32_value(), half_value(1), half_value(1), half_value(1), half_value(1)};
+       GEN_CANCEL: op = cancel_operand(int'(cfg[k][3:1]));
++      GEN_NAN: begin
++        op = nan_operand(int'(cfg[k][3:1]), nan_step[k]);
++        nan_step[k]++;
++      end
+       GEN_ODD_B: begin
+         op = random96();
+         op[27] = 1'b1;
+@@ -253,7 +290,7 @@
      // both blocks call this once a cycle, so each steps through every index
      if (coef_sweep) begin
        coef_sweep_index++;
@@ -715,7 +872,7 @@
      end
      ctrl = ctrl_fixed;
      if (ctrl_random) begin
-@@ -284,6 +285,7 @@
+@@ -284,6 +321,7 @@
      endcase
    endfunction
  
@@ -723,7 +880,7 @@
    task automatic fail(string message);
      if (!failed || keep_going > 0)
        $display("BENCH FAIL cycle %0d test %s: %s", cycle, test, message);
-@@ -291,7 +293,7 @@
+@@ -291,7 +329,7 @@
      if (keep_going > 0)
        keep_going--;
      else
@@ -732,7 +889,23 @@
    endtask
  
    // Clock
-@@ -650,6 +652,41 @@
+@@ -646,10 +684,57 @@
+       gen_kind[1] = GEN_CANCEL;
+       tick(60);
+     end
++
++    // NaN fraction bits one at a time, in every field of each mode
++    special_pct = 0;
++    for (int mode = 3; mode <= 5; mode++) begin
++      set_cfg(0, block_cfg(1, mode, 0, 0, 0, 0, 0, 0));
++      set_cfg(1, block_cfg(1, mode, 0, 0, 0, 0, 0, 0));
++      gen_kind[0] = GEN_NAN;
++      gen_kind[1] = GEN_NAN;
++      nan_step[0] = 0;
++      nan_step[1] = 0;
++      tick((mode == 3) ? 3 * 23 : 5 * 23);
++    end
+     stop_traffic();
      tick(30);
    endtask
  
@@ -774,7 +947,7 @@
    task automatic test_modes();
      load_coefficients();
      casc_in_kind = 2;
-@@ -678,6 +715,7 @@
+@@ -678,6 +763,7 @@
      set_cfg(0, block_cfg(0, 3, 0, 0, 0, 0, 1, 0));
      set_cfg(1, block_cfg(0, 3, 0, 0, 0, 0, 1, 0));
      tick(30);
@@ -782,7 +955,7 @@
      stop_traffic();
      tick(30);
    endtask
-@@ -889,6 +927,7 @@
+@@ -889,6 +975,7 @@
      cfg_random_pct = 0;
      stimulus_on = 0;
      coef_sweep = 0;
@@ -790,7 +963,7 @@
      coef_sweep_index = 0;
      impulse_block = -1;
      impulse_op = 0;
-@@ -962,8 +1001,9 @@
+@@ -962,8 +1049,9 @@
      endcase
      tick(5);
      $display("FIGURE cycles %0d", cycle);
