@@ -2,7 +2,7 @@
 # register in the top's metal layers (eco/release_1_3/column_status.eco) and release 1.3's tile,
 # judged against that rebuild. The tile's own run is the release 1.3 tile configuration's.
 include = ["signoff/mac_column.limits.toml", "signoff/mac_column_common.toml"]
-name = "mac_column"
+name = "mac_column-release_1_3"
 
 [vars]
 design = "build/release_1_3/design.json"

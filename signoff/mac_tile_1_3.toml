@@ -1,7 +1,7 @@
 # Release 1.3's tile: release 1.2's base layers, rebuilt, with the coefficient index taken modulo the
 # bank depth in the metal layers (eco/release_1_3/tile_coef_index.eco), judged against that rebuild
 include = ["signoff/mac_tile.limits.toml", "signoff/mac_tile_common.toml"]
-name = "mac_tile"
+name = "mac_tile-release_1_3"
 
 [vars]
 design = "build/release_1_3/mac_tile.json"
