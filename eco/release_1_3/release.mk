@@ -11,7 +11,7 @@ RELEASE_1_3_TIMING = $(RELEASE_1_3)/timing
 
 .PHONY: release-1-2-layout-digests release-1-2-view-digests case-release-digests case-lef-same release-1-3-synth \
   release-1-3-tile release-1-3-tile-timing release-1-3-tile-views-check release-1-3-signoff-tile \
-  release-1-3-column release-1-3-column-timing release-1-3-own-checks release-1-3
+  release-1-3-column-tile release-1-3-column release-1-3-column-timing release-1-3-own-checks release-1-3
 
 # Base
 # The rebuilt base must be release 1.2's byte for byte: the routed DEFs and the tile's views right
@@ -44,6 +44,7 @@ release-1-3-synth: release-1-3-source
 # Tile
 # The change, its views, and its timing through the patched paths in the column
 release-1-3-tile:
+	rm -f $(RELEASE_1_3_TILE_VIEWS)/mac_tile_written.lef
 	$(MAKE) tile-metal-eco tile-eco-views ECO=$(RELEASE_1_3_TILE_ECO)
 	$(MAKE) release-1-3-tile-timing release-1-3-tile-views-check
 
@@ -63,16 +64,30 @@ release-1-3-tile-timing:
 	  --out $(RELEASE_1_3_TIMING)/tile
 
 # The tile's LEF and pin order are release 1.2's. The abstract written from the changed tile lists
-# the supply pins at the other end of the file, so it is compared pin by pin, and release 1.2's
-# file stays the one that the column and the hand-off read.
+# the supply pins at the other end of the file, so it is compared pin by pin and then replaced by
+# release 1.2's file, which the column and the hand-off read.
 release-1-3-tile-views-check:
-	python3 scripts/lef_same.py $(TILE_VIEWS)/mac_tile.lef $(RELEASE_1_3_TILE_VIEWS)/mac_tile.lef
+	test -f $(RELEASE_1_3_TILE_VIEWS)/mac_tile_written.lef || \
+	  mv $(RELEASE_1_3_TILE_VIEWS)/mac_tile.lef $(RELEASE_1_3_TILE_VIEWS)/mac_tile_written.lef
+	python3 scripts/lef_same.py $(TILE_VIEWS)/mac_tile.lef $(RELEASE_1_3_TILE_VIEWS)/mac_tile_written.lef
+	cp -p $(TILE_VIEWS)/mac_tile.lef $(RELEASE_1_3_TILE_VIEWS)/mac_tile.lef
 	python3 scripts/pin_order.py $(TILE_BUILD)/def/6_final.def --out $(RELEASE_1_3_TIMING)/mac_tile_1_2.pins
 	python3 scripts/pin_order.py $(RELEASE_1_3_TILE_RESULTS)/6_final.def --out $(RELEASE_1_3_TIMING)/mac_tile_1_3.pins
 	cmp $(RELEASE_1_3_TIMING)/mac_tile_1_2.pins $(RELEASE_1_3_TIMING)/mac_tile_1_3.pins
 
 release-1-3-signoff-tile:
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_tile_1_3.toml --out $(RELEASE_1_3_TILE_OUT)
+
+# The release column with release 1.3's tile: the column's own layout is release 1.2's byte for
+# byte and its GDS takes the changed tile, judged against the release column's sign-off database
+# with the tile's release 1.3 run read by levels. The top's RTL is release 1.2's, so this accepts the
+# tile's change at the column; it is not release 1.3's column.
+RELEASE_1_3_COLUMN_TILE_OUT = build/signoff/mac_column_tile_1_3
+release-1-3-column-tile:
+	$(MAKE) column-with-tile-eco ECO=$(RELEASE_1_3_TILE_ECO)
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column_tile_eco.toml -D tile_change=$(RELEASE_1_3_TILE_NAME) \
+	  -D tile_views=$(RELEASE_1_3_TILE_VIEWS) -D tile_report=$(RELEASE_1_3_TILE_OUT)/report.json \
+	  --out $(RELEASE_1_3_COLUMN_TILE_OUT)
 
 # Column
 # The top's change does not fit the spares within reach of the AHB-Lite slave, so this stops at the
@@ -113,4 +128,5 @@ release-1-3-own-checks:
 	$(SPARE_CELLS) --level mac_tile --def $(RELEASE_1_3_TILE_RESULTS)/6_final.def --lef $(SPARE_LEFS) \
 	  --reach 20 --pools 15 --power $(RELEASE_1_3_TILE_OUT)/power/instances.tsv --out $(RELEASE_1_3_CHECKS)/spare_cells_tile.tsv
 
-release-1-3: release-1-2-layout-digests release-1-3-synth release-1-3-tile release-1-3-signoff-tile release-1-3-own-checks
+release-1-3: release-1-2-layout-digests release-1-3-synth release-1-3-tile release-1-3-signoff-tile \
+  release-1-3-column-tile release-1-3-own-checks
