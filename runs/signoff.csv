@@ -30,3 +30,17 @@ mac_tile,setup_slack_ns,0.017682
 mac_tile,synth_cells,24274
 mac_tile,timed_endpoints,16676
 mac_tile,wire_length_um,128518
+mac_tile-release_1_3,bench_cycles,2041
+mac_tile-release_1_3,bench_products_9x9_per_cycle,8
+mac_tile-release_1_3,cell_area_um2,3841.64
+mac_tile-release_1_3,core_area_um2,6732.81
+mac_tile-release_1_3,die_area_um2,7114.57
+mac_tile-release_1_3,excepted_endpoints,0
+mac_tile-release_1_3,exceptions,2
+mac_tile-release_1_3,hold_slack_ns,0.008233
+mac_tile-release_1_3,period_ns,1.176
+mac_tile-release_1_3,power_mw,10.1613
+mac_tile-release_1_3,setup_slack_ns,0.021643
+mac_tile-release_1_3,synth_cells,24328
+mac_tile-release_1_3,timed_endpoints,16724
+mac_tile-release_1_3,wire_length_um,127794
