@@ -1,0 +1,165 @@
+Release 1.3 testbenches
+=======================
+
+Release 1.3 changes three items of the interface specification (Release 1.3): INFO's
+``revision``, the STATUS register at 0x044 and ``coef_index`` taken modulo ``COEF_DEPTH``. tb/
+stays release 1.2's, so the bench changes are eco/release_1_3/bench.patch, which
+``make release-1-3-source`` applies to the copy in build/release_1_3/src/ after the RTL patch. It
+was written from the specification, and the reference model learnt the three items first.
+
+What the patch adds
+-------------------
+
+=====================  ==========================================================================
+run                    new checks
+=====================  ==========================================================================
+column ahb             INFO reads 0x0001_1008; reads and writes of 0x044, 0x844, 0xC44 and 0x045
+                       to 0x047 at all eight sizes, each behind a dropped write, with STATUS read
+                       back; write one to clear bit by bit and with bits 31:2 set; what sets a bit
+                       (refused size, INFO write, coefficient entries 8 and 9, modes 6 and 7) and
+                       what does not (modes 0 to 5, transfers not taken, write data in a read's
+                       data phase); five refused address phases behind a STATUS write that clears
+                       ``err`` (the set wins), and two STATUS reads whose data phase ends on a
+                       refused address phase (the read returns ``err`` before the set)
+column resets          both STATUS bits set in mid-traffic before each reset alone; STATUS read
+                       during ``rst_n``, on the first edge that samples it high and later (3);
+                       ``err`` set on the edge that first samples ``ahb_hresetn`` low and 0 after
+                       it; after each ``ahb_hresetn`` the first transfer, taken on the edge after
+                       the one that first samples it high, is a STATUS read (0) or a refused
+                       STATUS access that sets ``err`` again
+column capture         ``err`` set before an ``ahb_hresetn`` pulse in capture mode stays set
+column modes           every ``coef_index`` from 0 to 15, with and without ``coef_use``, in all six
+                       modes, with distinct entries; fails unless every pairing of class, ``coef_use``
+                       and index was taken by an enabled block
+tile modes             the same sweep on both blocks
+column fp16_bf16,      NaN operands with one fraction bit set, in every field and at every bit
+tile float
+=====================  ==========================================================================
+
+Reads whose value the sequence states carry that value, and the checker fails when the port or
+the model differs from it, so the model is held to the specification as well as the RTL. The
+per-cycle comparison of ``ahb_hrdata`` with the model covers every other read, including the
+random traffic, which now reaches 0x044.
+
+Two weaknesses of the locked bench are mended in the copy:
+
+- A failing run ends with ``$fatal`` after its BENCH FAIL line, so its exit status is 1. The
+  locked bench ended with ``$finish`` and exit status 0.
+- The resets run takes the model's count of resets that met a closed gate at its start, after the
+  power-on reset, and fails when the count has not moved. runs/bench_faults.rst explains why the
+  power-on reset alone satisfied the old check.
+
+Both seen to fail
+-----------------
+
+Exit status. The locked column bench, run with an unknown test name, prints ``BENCH FAIL cycle 7
+test nonexistent: unknown test nonexistent`` and exits with 0. The patched tile bench built on
+release 1.2's RTL (rtl/, where ``coef_index`` 8 to 15 reads 0) fails its modes run with
+``BENCH FAIL cycle 68 test modes: res_data block 0 expected 000ffff4e98f9d98300 got
+000ffff4e98f97e8000``, then ``%Fatal: mac_tile_tb.sv:296: Assertion failed in mac_tile_tb.fail:
+bench failed``, and exits with 1. Both were started by hand from the binaries that the simulator
+built (Verilator 5.046).
+
+Reset gate check. tests/faults/release_1_3/resets_gate_open.patch lets block 7 keep ``casc_en`` in
+the resets run, so tile 3 is never gated when a reset starts. In the patched bench the check then
+fails, where the locked bench passed the same change (run2 of runs/bench_faults.rst). The line it
+gave is in the faults run below.
+
+Runs
+----
+
+Every run was started from the project root on the copy that ``make release-1-3-source`` built,
+with scratch configurations build/release_1_3/bench_column.toml and bench_tile.toml: copies of
+signoff/mac_column.toml and signoff/mac_tile.toml whose ``design`` is build/release_1_3/design.json
+or build/release_1_3/mac_tile.json, without the release 1.2 faults, and for the column with the
+three faults below. The folders are under build/release_1_3/ and carry the names of the runs. At
+most six cores were in use at once, so runs side by side shared them.
+
+===================  ===========  ======================================  ========================================
+run                  bench patch  checks, seed, cores                     result
+===================  ===========  ======================================  ========================================
+bench_column_r1      c365df4      design, bench, coverage, mutants; -j 4  PASS; lines 526 of 526, branches 169 of 169; mutants 28 of 30 and 19 of 20
+bench_tile_r1        c365df4      the same; -j 2                          PASS; lines 448 of 448, branches 145 of 145; mutants 30 of 30 and 20 of 20
+bench_tile_seed2     c365df4      design, mutants; seed 2; -j 2           PASS; mutants 28 of 30 and 20 of 20
+bench_tile_seed3     c365df4      design, mutants; seed 3; -j 2           PASS; mutants 30 of 30 and 20 of 20
+bench_tile_seed4     c365df4      design, mutants; seed 4; -j 2           PASS; mutants 29 of 30 and 20 of 20
+bench_column_r2      db16ec0      design, bench, coverage, mutants; -j 3  PASS; lines 526 of 526, branches 169 of 169; mutants 28 of 30 and 19 of 20
+bench_tile_r2        db16ec0      design, bench, coverage, mutants; -j 1  PASS; lines 448 of 448, branches 145 of 145; mutants 30 of 30 and 20 of 20
+bench_column_seed2   db16ec0      design, mutants; seed 2; -j 3           PASS; mutants 26 of 30 and 16 of 20
+bench_column_seed3   db16ec0      design, mutants; seed 3; -j 3           PASS; mutants 28 of 30 and 17 of 20
+bench_column_faults  db16ec0      faults; -j 2                            PASS; 3 of 3 caught, 857 s
+===================  ===========  ======================================  ========================================
+
+All 12 column runs take 4.1 s of simulation together and the 7 tile runs 0.35 s (figure
+``rtl_simulation_s``), against the 40 s allowed. The column's runs grew from 13,126 to 14,574 cycles
+(ahb 805 to 1,399, modes 1,425 to 1,905, fp16_bf16 1,063 to 1,422), the tile's float run from
+1,795 to 2,094.
+
+The faults run printed::
+
+    modes_never_disabled  caught by bench:run/test=modes: BENCH FAIL cycle 1331 test modes: no chain read by an disabled        integer block from a        integer block
+    gate_sweep_late       caught by bench:run/test=gates: BENCH FAIL cycle 848 test gates: no wake on the 11-th edge after the last one
+    resets_gate_open      caught by bench:run/test=resets: BENCH FAIL cycle 534 test resets: no reset met a closed tile gate
+
+Each failing run ended with ``%Fatal ... bench failed`` after its BENCH FAIL line. The patch
+program does not follow the build link from the project root, so each fault is planted by the
+make rule ``release-1-3-bench-fault-NAME`` of eco/release_1_3/bench.mk, which patches inside the
+copy of the bench (``patch -p4 -d build/release_1_3/src``). The faulted copies' build folders are
+their own, and the bench in build/release_1_3/src/ was unchanged after the run.
+
+Survivors
+---------
+
+Mutants in the new logic. The draw of the default seed touched none of the changed lines at either
+level, so further seeds were drawn. In the tile, seeds 2 and 3 drew the changed select
+``op_ctrl[4] && op_ctrl[INDEX_BITS-1:0] == INDEX_BITS'(e)`` of mac_operand_stage (``op_ctrl[4]``
+stuck at 0, caught by the resets run; the comparison inverted, caught by the integer run). In
+the column, seed 2 drew the changed ``refused`` term of mac_config (``~(is_block | is_info |
+is_coef | is_status)`` stuck at 0, caught by the resets run). No draw of seeds 1 to 3 landed on
+the STATUS bits themselves (set, clear, reset and read of ``err`` and ``cfg_drop``), so no mutant
+there has been run.
+
+==================  ===============================================  ===============================
+survivor            change                                           answer
+==================  ===============================================  ===============================
+column 12, 15, 101  a tile gate held open (release 1.2's survivors,   none: an open gate changes only
+(seed 1)            runs/bench_mutants.rst)                          power
+tile 13 (seed 2)    fp16 ``|field_b1[9:0]`` without bit 3, so a NaN  NaN operands with one fraction
+                    with only that bit reads as infinite             bit, every field and bit
+                                                                     (db16ec0); a scratch copy of the
+                                                                     RTL with this change fails the
+                                                                     float run at cycle 1856
+tile 24 (seed 2)    bf16 significand of a zero exponent not cleared  none: a zero exponent also
+                                                                     clears the product's present
+                                                                     bit, so the significand is
+                                                                     never used
+tile 22 (seed 4)    a propagate term of the accumulator's prefix     open
+                    adder stuck at 1
+column 7, 11, 17,   drain count bits, clock gate test pin, ``wake``  none: each only keeps a gate
+90, 102, 103, 107,  and ``in_reset`` terms (seeds 2 and 3)           open longer, or closes it within
+110                                                                  the drain time that the
+                                                                     release 1.2 record found
+                                                                     invisible at the ports
+column 18 (seed 2)  clock mux select inverter input stuck at 0       none in specified use:
+                                                                     ``fab_clk`` is held low in
+                                                                     scan mode
+column 101          lost reset of a control delay line in tile 3's   open; the capture run's short
+(seed 2)            lower block                                      reset caught the upper block's
+                                                                     copy in release 1.2
+column 111          block 13's ``en`` inverted in the gate's wake    open; a test that enables each
+(seed 2)            term                                             block alone in its tile for 36
+                                                                     cycles did not catch it on a
+                                                                     scratch copy of the RTL, and is
+                                                                     not in the patch
+==================  ===============================================  ===============================
+
+Not done
+--------
+
+- No mutant has been drawn on the STATUS bits' logic in mac_config, at seeds 1 to 3. The directed
+  STATUS checks above were not run against mutants there.
+- Survivors tile 22 and column 101 and 111 of the extra seeds have no test yet.
+- gatesim, lock and the whole sign-off were not run on the patched bench; the release 1.3
+  configurations signoff/mac_column_1_3.toml and signoff/mac_tile_1_3.toml were not run.
+- The two new coverage checks (every pairing of class, ``coef_use`` and index; the counts of
+  set-wins and read meets) have no sign-off fault.
