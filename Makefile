@@ -40,7 +40,7 @@ run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(
 
 TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-scan-hold case-scan-negedge case-slvt case-ir-maps case-hold-buffers \
   eco-check-cases eco-cone-cases case-read-views case-view-corners bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check case-spare-cells case-spare-cells-faults case-eco-patch-reach \
-  tile-equiv early-tile early-column case-lef-same bench-tile-1-3 bench-column-1-3
+  tile-equiv early-tile early-column case-lef-same case-mask-list bench-tile-1-3 bench-column-1-3
 
 test: $(TEST_STEPS)
 	@echo "make test: every step passed"

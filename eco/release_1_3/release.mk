@@ -9,8 +9,8 @@ RELEASE_1_3_TILE_VIEWS = $(TILE_BUILD)/views_$(RELEASE_1_3_TILE_NAME)
 RELEASE_1_3_TILE_OUT = build/signoff/mac_tile_1_3
 RELEASE_1_3_TIMING = $(RELEASE_1_3)/timing
 
-.PHONY: release-1-2-layout-digests release-1-2-view-digests case-release-digests case-lef-same release-1-3-synth \
-  release-1-3-tile release-1-3-tile-timing release-1-3-tile-views-check release-1-3-signoff-tile \
+.PHONY: release-1-2-layout-digests release-1-2-view-digests case-release-digests case-lef-same case-mask-list release-1-3-synth \
+  release-1-3-tile release-1-3-tile-timing release-1-3-tile-views-check release-1-3-tile-masks release-1-3-signoff-tile \
   release-1-3-column-tile release-1-3-column release-1-3-column-timing release-1-3-own-checks release-1-3
 
 # Base
@@ -35,6 +35,15 @@ case-lef-same:
 	python3 scripts/lef_same.py tests/cases/lef_same/release.lef tests/cases/lef_same/reordered.lef
 	$(call expect_failure,$@,python3 scripts/lef_same.py tests/cases/lef_same/release.lef tests/cases/lef_same/moved.lef,pin a differs)
 
+# A change on M2 alone passes and lists M2; one that also moves a fin fails
+case-mask-list:
+	python3 tests/cases/mask_list/make_case.py --out $(CASE_LOG)/mask_list
+	python3 scripts/mask_list.py $(CASE_LOG)/mask_list/release.gds $(CASE_LOG)/mask_list/metal.gds --top block \
+	  > $(CASE_LOG)/mask_list_metal.log
+	grep -q "1 differ: M2 20/0" $(CASE_LOG)/mask_list_metal.log
+	$(call expect_failure,$@,python3 scripts/mask_list.py $(CASE_LOG)/mask_list/release.gds \
+	  $(CASE_LOG)/mask_list/base.gds --top block,FAIL base layers differ: layer 2/0)
+
 # Reference for equivalence: the patched RTL, synthesized as release 1.2's was
 release-1-3-synth: release-1-3-source
 	$(MAKE) tile-synth TILE_RUN=release_1_3/mac_tile TILE_SOURCES=$(CURDIR)/$(RELEASE_1_3)/mac_tile.json \
@@ -46,7 +55,7 @@ release-1-3-synth: release-1-3-source
 release-1-3-tile:
 	rm -f $(RELEASE_1_3_TILE_VIEWS)/mac_tile_written.lef
 	$(MAKE) tile-metal-eco tile-eco-views ECO=$(RELEASE_1_3_TILE_ECO)
-	$(MAKE) release-1-3-tile-timing release-1-3-tile-views-check
+	$(MAKE) release-1-3-tile-timing release-1-3-tile-views-check release-1-3-tile-masks
 
 # The changed nets and the cells that they reach, at SS and FF in both modes, on the flow's own
 # extraction of the changed tile and of the release column
@@ -66,6 +75,12 @@ release-1-3-tile-timing:
 # The tile's LEF and pin order are release 1.2's. The abstract written from the changed tile lists
 # the supply pins at the other end of the file, so it is compared pin by pin and then replaced by
 # release 1.2's file, which the column and the hand-off read.
+# Layers of the tile's GDS that differ from the rebuilt release 1.2 GDS: only metal and vias may
+release-1-3-tile-masks:
+	mkdir -p $(RELEASE_1_3_TIMING)
+	python3 scripts/mask_list.py $(TILE_RESULTS)/6_final.gds $(RELEASE_1_3_TILE_RESULTS)/6_final.gds --top mac_tile \
+	  --out $(RELEASE_1_3_TIMING)/mask_list_tile.txt
+
 release-1-3-tile-views-check:
 	test -f $(RELEASE_1_3_TILE_VIEWS)/mac_tile_written.lef || \
 	  mv $(RELEASE_1_3_TILE_VIEWS)/mac_tile.lef $(RELEASE_1_3_TILE_VIEWS)/mac_tile_written.lef
