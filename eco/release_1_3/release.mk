@@ -69,7 +69,7 @@ release-1-3-tile-timing:
 	  --tile-netlist $(RELEASE_1_3_TILE_RESULTS)/6_final.v --top-spef $(RELEASE_1_3_TIMING)/column.spef \
 	  --tile-spef $(RELEASE_1_3_TILE_VIEWS)/mac_tile.spef \
 	  --sdc func=constraints/mac_column_func.sdc --sdc shift=constraints/mac_column_shift.sdc \
-	  --runs "func:SS:setup,hold func:FF:setup,hold shift:SS:setup,hold shift:FF:setup,hold" \
+	  --runs "func:SS:setup,hold func:FF:setup,hold shift:SS:setup,hold shift:FF:setup,hold" --jobs 4 \
 	  --out $(RELEASE_1_3_TIMING)/tile
 
 # The tile's LEF and pin order are release 1.2's. The abstract written from the changed tile lists
@@ -96,7 +96,7 @@ release-1-3-signoff-tile:
 # The release column with release 1.3's tile: the column's own layout is release 1.2's byte for
 # byte and its GDS takes the changed tile, judged against the release column's sign-off database
 # with the tile's release 1.3 run read by levels. The top's RTL is release 1.2's, so this accepts the
-# tile's change at the column; it is not release 1.3's column.
+# tile's change at the column; it is not release 1.3's column, and runs apart from make signoff.
 RELEASE_1_3_COLUMN_TILE_OUT = build/signoff/mac_column_tile_1_3
 release-1-3-column-tile:
 	$(MAKE) column-with-tile-eco ECO=$(RELEASE_1_3_TILE_ECO)
@@ -144,4 +144,4 @@ release-1-3-own-checks:
 	  --reach 20 --pools 15 --power $(RELEASE_1_3_TILE_OUT)/power/instances.tsv --out $(RELEASE_1_3_CHECKS)/spare_cells_tile.tsv
 
 release-1-3: release-1-2-layout-digests release-1-3-synth release-1-3-tile release-1-3-signoff-tile \
-  release-1-3-column-tile release-1-3-own-checks
+  release-1-3-own-checks
