@@ -87,6 +87,7 @@ bench_column_r2      db16ec0      design, bench, coverage, mutants; -j 3  PASS; 
 bench_tile_r2        db16ec0      design, bench, coverage, mutants; -j 1  PASS; lines 448 of 448, branches 145 of 145; mutants 30 of 30 and 20 of 20
 bench_column_seed2   db16ec0      design, mutants; seed 2; -j 3           PASS; mutants 26 of 30 and 16 of 20
 bench_column_seed3   db16ec0      design, mutants; seed 3; -j 3           PASS; mutants 28 of 30 and 17 of 20
+bench_column_seed4   db16ec0      design, mutants; seed 4; -j 6           PASS; mutants 28 of 30 and 16 of 20
 bench_column_faults  db16ec0      faults; -j 2                            PASS; 3 of 3 caught, 857 s
 ===================  ===========  ======================================  ========================================
 
@@ -115,7 +116,7 @@ level, so further seeds were drawn. In the tile, seeds 2 and 3 drew the changed 
 ``op_ctrl[4] && op_ctrl[INDEX_BITS-1:0] == INDEX_BITS'(e)`` of mac_operand_stage (``op_ctrl[4]``
 stuck at 0, caught by the resets run; the comparison inverted, caught by the integer run). In
 the column, seed 2 drew the changed ``refused`` term of mac_config (``~(is_block | is_info |
-is_coef | is_status)`` stuck at 0, caught by the resets run). No draw of seeds 1 to 3 landed on
+is_coef | is_status)`` stuck at 0, caught by the resets run). No draw of seeds 1 to 4 landed on
 the STATUS bits themselves (set, clear, reset and read of ``err`` and ``cfg_drop``), so no mutant
 there has been run.
 
@@ -136,9 +137,9 @@ tile 24 (seed 2)    bf16 significand of a zero exponent not cleared  none: a zer
 tile 22 (seed 4)    a propagate term of the accumulator's prefix     open
                     adder stuck at 1
 column 7, 11, 17,   drain count bits, clock gate test pin, ``wake``  none: each only keeps a gate
-90, 102, 103, 107,  and ``in_reset`` terms (seeds 2 and 3)           open longer, or closes it within
-110                                                                  the drain time that the
-                                                                     release 1.2 record found
+90, 102, 103, 107,  and ``in_reset`` terms (seeds 2 and 3), and of   open longer, or closes it within
+110; 11, 14, 94,    seed 4 the write strobe, ``needed[0]``, wake   the drain time that the
+95, 101, 111        and in_reset                                     release 1.2 record found
                                                                      invisible at the ports
 column 18 (seed 2)  clock mux select inverter input stuck at 0       none in specified use:
                                                                      ``fab_clk`` is held low in
@@ -156,7 +157,7 @@ column 111          block 13's ``en`` inverted in the gate's wake    open; a tes
 Not done
 --------
 
-- No mutant has been drawn on the STATUS bits' logic in mac_config, at seeds 1 to 3. The directed
+- No mutant has been drawn on the STATUS bits' logic in mac_config, at seeds 1 to 4. The directed
   STATUS checks above were not run against mutants there.
 - Survivors tile 22 and column 101 and 111 of the extra seeds have no test yet.
 - gatesim, lock and the whole sign-off were not run on the patched bench; the release 1.3
