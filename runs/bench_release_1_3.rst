@@ -138,7 +138,7 @@ tile 22 (seed 4)    a propagate term of the accumulator's prefix     open
                     adder stuck at 1
 column 7, 11, 17,   drain count bits, clock gate test pin, ``wake``  none: each only keeps a gate
 90, 102, 103, 107,  and ``in_reset`` terms (seeds 2 and 3), and of   open longer, or closes it within
-110; 11, 14, 94,    seed 4 the write strobe, ``needed[0]``, wake   the drain time that the
+110; 11, 14, 94,    seed 4 the write strobe, ``needed[0]``, wake     the drain time that the
 95, 101, 111        and in_reset                                     release 1.2 record found
                                                                      invisible at the ports
 column 18 (seed 2)  clock mux select inverter input stuck at 0       none in specified use:
