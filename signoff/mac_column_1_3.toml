@@ -40,3 +40,26 @@ names = ["ahb_hrdata[10]", "ahb_hrdata[11]", "ahb_hrdata[13]", "ahb_hrdata[14]",
   "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]",
   "ahb_hrdata[31]"]
 reason = "BLOCK_CFG bits 31:10, STATUS bits 31:2 and the unused bits of INFO read as 0; INFO's revision is 1, so of its bits 19:16 only bit 16 is set"
+
+# Bench checks of stimulus coverage, each shown failing once, planted in release 1.3's bench copy.
+# patch does not follow the build link from the project root, so a make rule applies each patch
+# inside the copy.
+
+# The modes run must read the chain in all eight class pairings. This copy never disables a block.
+[[fault]]
+name = "modes_never_disabled"
+build = "make -f eco/release_1_3/bench.mk release-1-3-bench-fault-modes_never_disabled"
+fails = "bench:run/test=modes"
+
+# The gates run must wake a tile on edges 11 to 13 after its last wake. This sweep starts at 13.
+[[fault]]
+name = "gate_sweep_late"
+build = "make -f eco/release_1_3/bench.mk release-1-3-bench-fault-gate_sweep_late"
+fails = "bench:run/test=gates"
+
+# A reset after the power-on one must meet a closed gate. Tile 3 passes the chain here and stays
+# clocked.
+[[fault]]
+name = "resets_gate_open"
+build = "make -f eco/release_1_3/bench.mk release-1-3-bench-fault-resets_gate_open"
+fails = "bench:run/test=resets"
