@@ -10,7 +10,7 @@ RELEASE_1_3_TILE_OUT = build/signoff/mac_tile_1_3
 RELEASE_1_3_TIMING = $(RELEASE_1_3)/timing
 
 .PHONY: release-1-2-layout-digests release-1-2-view-digests case-release-digests case-lef-same case-mask-list release-1-3-synth \
-  release-1-3-tile release-1-3-tile-timing release-1-3-tile-views-check release-1-3-tile-masks release-1-3-signoff-tile \
+  release-1-3-tile release-1-3-tile-timing release-1-3-tile-views-check release-1-3-tile-masks release-1-3-picture release-1-3-signoff-tile \
   release-1-3-column-tile release-1-3-column release-1-3-column-timing release-1-3-own-checks release-1-3
 
 # Base
@@ -80,6 +80,12 @@ release-1-3-tile-masks:
 	mkdir -p $(RELEASE_1_3_TIMING)
 	python3 scripts/mask_list.py $(TILE_RESULTS)/6_final.gds $(RELEASE_1_3_TILE_RESULTS)/6_final.gds --top mac_tile \
 	  --out $(RELEASE_1_3_TIMING)/mask_list_tile.txt
+
+# The changed tile with the rerouted nets in white (doc/figures/release_1_3_tile.png)
+release-1-3-picture:
+	QT_QPA_PLATFORM=offscreen python3 scripts/layout_picture.py $(RELEASE_1_3_TILE_RESULTS)/6_final.gds \
+	  doc/figures/release_1_3_tile.png --width 1000 --mark-width 0.6 \
+	  --marked $(RELEASE_1_3_TILE_RESULTS)/6_final.def $(TILE_BUILD)/eco/$(RELEASE_1_3_TILE_NAME)/changed_nets.txt
 
 release-1-3-tile-views-check:
 	test -f $(RELEASE_1_3_TILE_VIEWS)/mac_tile_written.lef || \
