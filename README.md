@@ -15,10 +15,15 @@ The routed column (134.46 x 500 um), metal 2 to 7, from the GDS of run whole-8 (
 ## Status
 
 Release 1.2 is signed off at both levels (SIGNOFF PASS, run whole-8, commit 916584c), with one
-target open since release 1.1: the mean clock arrival at the port registers. Release 1.3 is a
-change of function made in the metal layers alone on release 1.2's base layers (the plan,
-section Release 1.3). It is being built and is not signed off, and its figures are still to be
-filled in below.
+target open since release 1.1: the mean clock arrival at the port registers.
+
+Release 1.3 is a change of function in the metal layers of release 1.2 (the plan, section
+Release 1.3). It is open and nothing of it is handed off. Its tile part (the coefficient index
+taken modulo 8) is built and signed off (run t13-1). Its top part (INFO's revision and the STATUS register)
+does not fit the spares within reach of the AHB-Lite slave and needs new base layers
+(runs/release_1_3_fit.rst), so it is not built. A column with release 1.3's tile under release
+1.2's top must not be released, because it would read INFO revision 0 while taking `coef_index`
+modulo 8, and software could not tell it from release 1.2.
 
 ## Targets and results
 
@@ -49,20 +54,28 @@ scripts on the same build. runs/history.rst gives the same rows in full, with th
 | spare reach, tile / top | at most 20 / 40 um | 17.47 / 38.91 um |
 | tile and column models against flat timing | within 5 ps | tile 2.5 ps, column 3.4 ps optimistic |
 
-Release 1.3 must meet every target above on its patched databases. Its own targets follow. The
-measured column will be filled in from its run of record, which is not yet named.
+Release 1.3 must meet every target above on its patched databases, and its own targets below.
+The tile's figures are those of the database that run t13-1 signed off, and runs/README.rst
+describes each run. The whole run from a fresh clone, whole-10 at commit 8857bda, is not yet
+recorded.
 
-| release 1.3 target | specification | release 1.3 (run and commit to be filled) |
-|---|---|---|
-| rebuilt base, routed DEF and Liberty digests | equal to run whole-8's at each level | to be filled |
-| ECO sign-off with `frozen`, `equiv` and `rtl` | SIGNOFF PASS at each level | to be filled |
-| cells added | 0 | to be filled |
-| nets rerouted | exactly the patch's nets at each level | to be filled |
-| spares used and free by type after the change | recorded | to be filled |
-| GDS layers that differ from release 1.2's | metal and via only | to be filled |
-| setup and hold, func and shift | closed on the same routed database | to be filled |
-| tile LEF, pin order of both levels | the same files as release 1.2's | to be filled |
-| base sign-off configurations on the rebuilt base | SIGNOFF PASS at each level | to be filled |
+| release 1.3 target | specification | tile (the database of run t13-1) | column |
+|---|---|---|---|
+| rebuilt base, routed DEF and Liberty digests | equal to run whole-8's at each level | run base-1's digests, checked by `make signoff` | run base-1's digests, checked by `make signoff` |
+| base sign-off configurations on the rebuilt base | SIGNOFF PASS at each level | 28 passed, +21.8 / +8.2 ps, 10.161 mW (base-1) | 31 passed, +3.8 / +7.3 ps, 90.032 mW (base-1) |
+| ECO sign-off with `frozen`, `equiv` and `rtl` | SIGNOFF PASS at each level | 28 passed, +21.6 / +8.2 ps, 10.161 mW (t13-1) | not built |
+| cells added | 0 | 0 | not built |
+| nets rerouted | exactly the patch's nets at each level | 4, exactly the patch's list | not built |
+| spares used and free by type after the change | recorded | none of the 456 used as a gate, the ties of spare_06 and spare_18 drive 2 pins each | not built |
+| GDS layers that differ from release 1.2's | metal and via only | M2 to M5, V1 to V4 | not built |
+| setup and hold, func and shift | closed on the same routed database | sign-off +21.6 / +8.2 ps (t13-1), through the changed nets +628.1 / +74.5 ps and no path in shift (runs/release_1_3_fit.rst) | not built |
+| tile LEF, pin order of both levels | the same files as release 1.2's | release 1.2's LEF kept (the abstract is equal pin by pin), pin order equal | not built |
+
+The digests are those of this machine's rebuild of release 1.2, since run whole-8's own files are
+not on it. runs/release_1_2.rst gives earlier rebuilds of this design as byte for byte
+whole-8's. The changed tile was also taken through release 1.2's column as a sign-off variant,
+which accepts the tile's change at the column and is never released (run hyb-1): SIGNOFF PASS
+mac_column, 32 passed, +3.8 / +7.3 ps, 90.033 mW, flat +2.4 / +7.3 ps (own).
 
 ## Closed and open
 
@@ -70,7 +83,10 @@ Closed in release 1.2: timing in both modes at both levels, the port budgets, sk
 utilization, SLVT share, static drop, throughput, latency, size, coverage, mutants, power, the
 spare count and reach, and the timing models against flat timing. Open: the mean clock arrival
 at the port registers (481.4 ps against 450 ps), listed with its cause in signoff/pending.
-Release 1.3 is open as a whole until its sign-off.
+
+Closed in release 1.3: the tile's part, signed off with `frozen`, `equiv` and `rtl` on the rebuilt
+base. Open: the top's part, which needs new base layers, so release 1.3 is not complete and is not
+handed off.
 
 ## Releases
 
@@ -79,7 +95,7 @@ Release 1.3 is open as a whole until its sign-off.
 | 1.0 | 5e2e357 | up to e2b7a15 | whole-2 (runs/signoff_whole.rst) |
 | 1.1 | 5ee683b | up to 0373c32 | whole-4 (runs/release_1_1.rst) |
 | 1.2 | 916584c | 1ca7f24, trials after it | whole-8 (runs/release_1_2.rst) |
-| 1.3 | 916584c rebuilt, plus the patches in eco/release_1_3/ of commit to be filled | to be filled | to be filled |
+| 1.3 | 916584c rebuilt (digests in runs/release_1_2_*.sha256), plus the patches in eco/release_1_3/ of commit to be filled | runs/release_1_3.rst, runs/release_1_3_fit.rst | none, open and not handed off |
 
 A release is rebuilt by checking out its design commit in a clean clone, linking build/ to an
 empty folder, placing the specification's lock folder beside the clone, where `signoff lock`
@@ -89,10 +105,11 @@ looks for it, and running
     make views
 
 The release bars are `signoff run --release signoff/mac_tile.toml` and the same for
-`signoff/mac_column.toml`, each with its own `--out`. For release 1.3 the same `make signoff`
-first rebuilds release 1.2's routed databases and compares their digests with run whole-8's,
-then applies the patches in eco/release_1_3/ to a copy and runs the ECO stage and the ECO
-sign-off of each level. runs/history.rst gives the account of each release.
+`signoff/mac_column.toml`, each with its own `--out`. From release 1.3 the same `make signoff`
+fails unless the rebuilt release 1.2 databases match the digests in runs/release_1_2_*.sha256.
+It then applies the patches in eco/release_1_3/ to a copy, runs the tile's ECO stage and its
+release 1.3 sign-off, and runs the own checks on the column with that tile. runs/history.rst
+gives the account of each release.
 
 ## Tests
 
@@ -112,6 +129,9 @@ engineer who places the columns.
 runs/open_items.rst gives each item in full.
 
 - Mean clock arrival at the port registers 481.4 ps at SS against 450 ps (signoff/pending).
+- Release 1.3's top part does not fit: 7 of its 23 cells have no spare within 40 um of the
+  AHB-Lite slave. It needs another pool in the south band (x = 95 to 130 um) or a respin of the
+  top (runs/release_1_3_fit.rst).
 - The top's placement, hold buffers and clock follow small changes of the tile's views
   (runs/release_1_2.rst).
 - Clock power met through the tree builder's slew aim, with the trunk's wire untouched
