@@ -428,3 +428,23 @@ The mask list comes from a layer-by-layer comparison of each level's GDS with th
 1.2 GDS. Only metal and via layers may differ. The tile's LEF and the pin order of both levels
 must be the same files as release 1.2's, and the base's own sign-off configurations must still
 pass on the base.
+
+Outcome of the fit
+~~~~~~~~~~~~~~~~~~
+
+The tile's part fits. Each block's two coefficient-select terms take their ``op_ctrl[3]`` input
+from the nearest pool's TIELO (spare_06 and spare_18, 9.6 to 12.8 um away), which is four pins
+and no gate. It has been built and signed off on the rebuilt base.
+
+The top's part does not fit. STATUS needs 21 gates and two flops (the least decomposition we
+found is 20 gates), and only one pool, spare_00, lies within 40 um of the AHB-Lite slave's
+registers. Seven of the 23 cells found no spare of their type within reach. Mapped once with the
+reach relaxed to 75 um, only to measure it, the draft missed setup by 271.2 ps and hold by
+4.6 ps. The top's part therefore needs new base layers: at least one more pool within 40 um of
+the slave (the south band between x = 95 and 130 um), or a respin of the top. The function is
+not cut to fit.
+
+Release 1.3 stays open until the top's part is built, and nothing of it is handed off. The tile's
+change must not go out under release 1.2's top, since INFO would still read revision 0 while
+``coef_index`` is taken modulo 8, and software could not tell that column from release 1.2.
+runs/release_1_3_fit.rst gives the counts and the paths.
