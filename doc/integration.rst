@@ -213,6 +213,34 @@ The delivered SDCs count their budgets through the sign-off helper that they sou
 (/opt/signoff/sdc.tcl). An integrator without it replaces ``at_mean_arrival fab_clk`` with
 ``-clock fab_clk -reference_pin`` and the reference register of the table above.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the column's function in the metal layers of release 1.2 and keeps its base
+layers. For the fabric's software it changes three things, which the interface specification
+gives in full (section Releases):
+
+========================  ==============================  ==============================================
+item                      release 1.2                     release 1.3
+========================  ==============================  ==============================================
+INFO bits 19:16           0, INFO reads 0x0000_1008       1, INFO reads 0x0001_1008
+word transfer at 0x044    answered ERROR                  STATUS, bit 0 ``err`` and bit 1 ``cfg_drop``,
+                                                          write one to clear
+``coef_index`` 8 to 15    coefficient value 0             entry ``coef_index`` mod 8 (13 selects entry 5)
+========================  ==============================  ==============================================
+
+Software tells the two releases apart by INFO's revision. For integration nothing at the
+boundary moves: no port, pin, pin order, port budget or LEF abstract changes, and the tile's LEF
+stays release 1.2's file. The tile gets a new GDS and new Liberty models, so the column's GDS
+and views are delivered again. The tile's GDS differs from release 1.2's on M2 to M5 and V1 to
+V4 only. The top's mask list is not known yet.
+
+Release 1.3 is not handed off. Its tile part is signed off, but the top's part (the revision
+and STATUS) does not fit the spare cells within reach of the AHB-Lite slave and needs new base
+layers (runs/release_1_3_fit.rst). A column must not be built with release 1.3's tile under
+release 1.2's top. It would take ``coef_index`` modulo 8 while INFO still reads revision 0, so
+software could not tell it from release 1.2.
+
 Not checked
 -----------
 
