@@ -291,9 +291,10 @@ The plan's section on release 1.3 (a change of function made in the metal layers
 reviewed before the work on it, from the requirements, the plan, the interface specification,
 the RTL of the AHB-Lite slave and of the operand stage, the sign-off command's help on
 ``frozen``, equivalence and the RTL checks, the sign-off configurations and the release 1.2 run
-record. All six findings were accepted and the plan was changed. Release 1.3 is still being
-built, so the last column names what each finding will be accepted by, and the release's run
-record gives the results.
+record. All six findings were accepted and the plan was changed. Only the tile's part of
+release 1.3 is built, since the top's part needs new base layers (the plan, section Release 1.3,
+Outcome of the fit). The last column gives what covered each finding and its result, and names
+what could not run without the top's part.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +304,7 @@ record gives the results.
      - failing case
      - severity
      - fix
-     - covered by
+     - covered by, and result
    * - E1
      - A decode in the data phase alone cannot make 0x044 answer OKAY. A word read of 0x044 is
        none of BLOCK_CFG, INFO and COEF, so ``refused`` is set in the address phase,
@@ -315,8 +316,11 @@ record gives the results.
        counted in the draft patch and timed on the AHB-Lite input path into ``data_valid`` and
        ``error_first``. STATUS is selected in the data phase as a taken transfer that is none of
        BLOCK_CFG, INFO and COEF.
-     - column bench: reads and writes of 0x044, 0x844 and 0xC44 at every size; the ECO stage's
-       timing step and sign-off ``slack`` on the AHB-Lite input paths
+     - The column bench's ahb run (reads and writes of 0x044, 0x844 and 0xC44 at every size)
+       passes on the patched column bench (runs bench_column_r1 and bench_column_r2 of
+       runs/bench_release_1_3.rst). The ECO stage's timing
+       and sign-off ``slack`` of the AHB-Lite input paths were not run, because the top's part
+       is not built.
    * - E2
      - With release 1.3's RTL in rtl/ and the base taken from the history, the frozen design's
        RTL no longer rebuilds its own database, a ``git clone --depth 1`` stops at the base
@@ -325,8 +329,10 @@ record gives the results.
      - rtl/, tb/ and the flow scripts stay release 1.2's. The RTL and bench changes are patches
        in eco/ that make applies to a copy. Each level has its own ECO sign-off configuration
        with the same locked limits, a ``[frozen]`` table and its own targets.
-     - signoff/mac_tile_1_3.toml and signoff/mac_column_1_3.toml; ``signoff lock`` with rtl/
-       and tb/ unchanged
+     - rtl/ and tb/ are unchanged, and the changes are patches in eco/release_1_3/.
+       signoff/mac_tile_1_3.toml and signoff/mac_column_1_3.toml exist. The tile's passes (run
+       t13-1, SIGNOFF PASS, 28 passed). The column's was not run, because the top's part is not
+       built.
    * - E3
      - Nothing ties the rebuilt base to the released one. Release 1.2's DEF and GDS are not
        committed, so a rebuild that moves one fill cell by one site keeps every figure within
@@ -335,7 +341,11 @@ record gives the results.
      - high
      - The base build fails unless each level's routed DEF and Liberty views equal run
        whole-8's byte for byte, by SHA-256 digests kept in the run record.
-     - the base target in ``make signoff``, to be shown failing once on a changed digest
+     - ``make signoff`` checks the rebuilt base against runs/release_1_2_layout.sha256 and
+       runs/release_1_2_views.sha256 (``release-1-2-layout-digests``,
+       ``release-1-2-view-digests``). ``case-release-digests`` was seen to fail on a changed
+       digest. The digests are those of the rebuild on this machine (run base-1), because run
+       whole-8's own files are not here to read.
    * - E4
      - The rule that a set wins over a clear on one edge cannot apply to ``cfg_drop``, because
        AHB-Lite ends one data phase an edge and a dropped BLOCK_CFG write never ends with a
@@ -345,21 +355,25 @@ record gives the results.
      - low
      - The interface specification names the edge on which ``err`` is set and states that
        ``cfg_drop`` meets no clear. The test of a set meeting a clear aims at ``err``.
-     - column bench: a directed case of a refused address phase taken behind a STATUS write
+     - The column bench's meet case (five refused address phases taken behind a STATUS write
+       that clears ``err``, where the set wins) passes on the patched column bench (runs
+       bench_column_r1 and bench_column_r2 of runs/bench_release_1_3.rst).
    * - E5
      - The spare flop (SDFHx1) has only a QN output, which is also its scan output. The new
        loads join the net that carries the chain to the next scan input, that net is rerouted,
        and shift hold at FF (+7.4 ps in release 1.2) can move.
      - low
      - The new logic reads QN, and the ECO stage times the rerouted scan nets for hold in shift.
-     - the ECO stage's timing in shift; sign-off hold in shift; the scan shift simulation
+     - Not reached. No spare flop is used, since the tile's change needs none and the top's
+       part is not built.
    * - E6
      - With the coefficient index change the tile's ``op_ctrl[3]`` and ``op_ctrl[11]`` reach no
        register, and with the revision field ``ahb_hrdata[16]`` is no longer constant, so
        sign-off's ``structure`` fails on the shared allow lists.
      - low
      - The release 1.3 configurations carry their own allow lists, with a reason for each entry.
-     - ``structure`` under the release 1.3 configurations' own allow lists
+     - The tile's own allow list passes ``structure`` (run t13-1). The column's own list is
+       written in signoff/mac_column_1_3.toml but has not run on a layout.
 
 Also raised with it: each pool holds one flop, so the two STATUS bits sit in two pools, and in
 the release 1.2 trials a cone spread over two pools with an ``ahb_hwdata`` path between them
