@@ -405,6 +405,47 @@ views-c8    e4e70a7  views-check PASS             make views-check with the corn
                                                   SS.
 ==========  =======  ===========================  =================================================
 
+Release 1.3
+-----------
+
+These runs were made on this machine's working build, not from a fresh clone. Slacks are in ps,
+sign-off's unless the result says flat, setup at SS and hold at FF. The build column names what
+each run started from, and runs/release_1_3.rst and release_1_3_fit.rst give the account.
+
+===========  ======================  ============================  ===============================================
+run          build                   result                        note
+===========  ======================  ============================  ===============================================
+base-1       release 1.2's design    SIGNOFF PASS mac_tile, 28     Release 1.2's databases rebuilt from this
+             (916584c) rebuilt from  passed, +21.8 / +8.2,         checkout as the base of release 1.3. Every
+             this checkout           10.161 mW. SIGNOFF PASS       figure equal to whole-8's. Its digests are
+                                     mac_column, 31 passed, +3.8   runs/release_1_2_layout.sha256 and
+                                     / +7.3, 90.032 mW             runs/release_1_2_views.sha256, since whole-8's
+                                                                   own files are not on this machine.
+eco-fit      base-1, draft patches   top FAIL: 16 of 23 cells      The top's draft (21 gates, 2 flops) at 40 um
+                                     placed                        reach. Only spare_00 lies within reach of the
+                                                                   AHB-Lite slave, and 7 gates found no spare of
+                                                                   their type. Needs new base layers.
+eco-reach75  eco-fit's top draft,    flat FAIL: setup -271.2,      Reach relaxed to 75 um to measure the cost
+             reach 75 um             hold -4.6, shift hold -4.1    only, never a release. All 23 cells in
+                                                                   spare_00, spare_03 and spare_01, 50 nets
+                                                                   rerouted (exactly the list), +1,722.9 um of
+                                                                   wire.
+t13-1        base-1 with the tile's  SIGNOFF PASS                  frozen against base-1, equiv and rtl against
+             change, at 30ba874      mac_tile-release_1_3, 28      the patched RTL, gatesim and bench on the
+                                     passed, +21.6 / +8.2, 10.161  patched bench, structure with its own allow
+                                     mW                            list. The change: 4 pins on the ties of
+                                                                   spare_06 and spare_18, 0 cells added, 4 nets
+                                                                   rerouted (exactly the list), wire 14.46 to
+                                                                   31.63 um, GDS different on M2 to M5 and V1 to
+                                                                   V4 only.
+hyb-1        base-1's column with    SIGNOFF PASS mac_column, 32   make release-1-3-column-tile, frozen and levels
+             t13-1's tile            passed, +3.8 / +7.3, 90.033   among the 32. Own checks: shift hold +7.4,
+                                     mW. Flat +2.4 / +7.3          clock spread 52.5 ps at SS and 39.8 ps at FF,
+                                                                   16 chains of 35,829 flops, SLVT 0%, tile drop
+                                                                   VDD 0.35% and VSS 0.28%. Accepts the tile's
+                                                                   change at the column only, never released.
+===========  ======================  ============================  ===============================================
+
 Release 1.1 trials
 ------------------
 
@@ -464,3 +505,9 @@ Records
 - ir_maps.rst: the drop maps of both levels.
 - tile_port_buffers.rst: the tile's far port buffers held at their pins for its timing model, and
   what that did to the tile's power.
+- release_1_3_fit.rst: release 1.3's change counted and timed against the spares within reach.
+  The tile's ties fit, and the top's STATUS logic needs new base layers.
+- bench_release_1_3.rst: release 1.3's testbench patch, its runs with coverage and mutants, and
+  the survivors.
+- release_1_3.rst: release 1.3's rebuilt base, the tile's change and its sign-off, and the column
+  with that tile.
