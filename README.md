@@ -19,9 +19,9 @@ target open since release 1.1: the mean clock arrival at the port registers.
 
 Release 1.3 is a change of function in the metal layers of release 1.2 (the plan, section
 Release 1.3). It is open and nothing of it is handed off. Its tile part (the coefficient index
-taken modulo 8) is built and signed off (run t13-1). Its top part (INFO's revision and the STATUS register)
-does not fit the spares within reach of the AHB-Lite slave and needs new base layers
-(runs/release_1_3_fit.rst), so it is not built. A column with release 1.3's tile under release
+taken modulo 8) is built and signed off (run t13-1). Its top part (INFO's revision and the
+STATUS register) does not fit the spares within reach of the AHB-Lite slave and needs new base
+layers (runs/release_1_3_fit.rst), so it is not built. A column with release 1.3's tile under release
 1.2's top must not be released, because it would read INFO revision 0 while taking `coef_index`
 modulo 8, and software could not tell it from release 1.2.
 
