@@ -390,7 +390,27 @@
    endtask
  
    // chains through disabled blocks, draining, and changes behind a closed gate
-@@ -1175,6 +1355,7 @@
+@@ -1033,6 +1213,19 @@
+         fail($sformatf("no wake on the %0d-th edge after the last one", n));
+     if (model.gate_wake_cfg == 0 || model.gate_wake_coef == 0)
+       fail("no closed gate woken by a configuration or a coefficient write");
++
++    // One block of each tile enabled without casc_en beside a disabled one, for longer than
++    // the hold-open time, the lower blocks first. The enabled block alone keeps its tile
++    // clocked.
++    coef_use_pct = 30;
++    for (int upper = 0; upper < 2; upper++) begin
++      for (int k = 0; k < BLOCKS; k++) begin
++        ahb_write(12'(4 * k), 32'(block_cfg(k % 2 == upper, 2, 1, 1, 0, 0, 1, 1)));
++        gen_kind[k] = GEN_INT;
++      end
++      ahb_wait();
++      tick(30);
++    end
+     stop_traffic();
+     tick(60);
+   endtask
+@@ -1175,6 +1368,7 @@
      ahb_read(12'h010);
      ahb_wait();
      tick(5);
@@ -398,7 +418,7 @@
  
      // transfers that are not taken: IDLE, BUSY, not selected, bus not ready
      ahb_push(1, 12'h018, 2'b00, 1, 3'b010, 32'h3);
-@@ -1212,6 +1393,150 @@
+@@ -1212,6 +1406,150 @@
      tick(40);
    endtask
  
@@ -549,7 +569,7 @@
    function automatic logic [95:0] impulse_integer();
      logic [95:0] op;
      op = 0;
-@@ -1386,11 +1711,14 @@
+@@ -1386,11 +1724,14 @@
      special_pct = 3;
      tick(80);
  
@@ -565,7 +585,7 @@
      ahb_hresetn = 0;
      for (int k = 0; k < BLOCKS; k += 3)
        ahb_read(12'(4 * k));
-@@ -1398,6 +1726,7 @@
+@@ -1398,6 +1739,7 @@
      gen_kind[9] = GEN_FP16;
      tick(6);
      ahb_hresetn = 1;
@@ -573,7 +593,7 @@
      ahb_wait();
      tick(20);
  
-@@ -1444,10 +1773,15 @@
+@@ -1444,10 +1786,15 @@
      casc_in_kind = 0;
      other_wait_pct = 0;
      stimulus_on = 0;
@@ -589,7 +609,7 @@
      head_driven = 0;
      model_errors = 0;
      products_checked = 0;
-@@ -1531,8 +1865,12 @@
+@@ -1531,8 +1878,12 @@
      tick(5);
      $display("FIGURE cycles %0d", cycle);
      $display("transfers %0d, errors %0d", model.transfers, model.errors);
@@ -791,15 +811,16 @@
  
 --- a/tb/mac_tile_tb.sv
 +++ b/tb/mac_tile_tb.sv
-@@ -31,6 +31,7 @@
+@@ -31,6 +31,8 @@
    localparam int GEN_CASES = 6;
    localparam int GEN_CANCEL = 7;
    localparam int GEN_ODD_B = 8;
 +  localparam int GEN_NAN = 9;
++  localparam int GEN_DIRECTED = 10;
  
    localparam int RING = 8;
    localparam int MAX_CASES = 256;
-@@ -60,6 +61,7 @@
+@@ -60,6 +62,7 @@
    int cfg_random_pct;
    bit stimulus_on;
    bit coef_sweep;
@@ -807,15 +828,19 @@
    int coef_sweep_index;
  
    logic [95:0] slot_op [RING][2];
-@@ -69,6 +71,7 @@
+@@ -69,6 +72,11 @@
    int case_count;
    int case_next [2];
    int case_mode;
 +  int nan_step [2];
++
++  // directed operands and chain input
++  logic [95:0] directed_op [2];
++  logic [63:0] directed_chain;
  
    int impulse_block;
    logic [95:0] impulse_op;
-@@ -191,6 +194,36 @@
+@@ -191,6 +199,36 @@
      return {t, b1, a1, b0, a0};
    endfunction
  
@@ -852,10 +877,11 @@
    function automatic logic [95:0] int_operand();
      logic [95:0] op;
      op = random96();
-@@ -227,6 +260,10 @@
+@@ -227,6 +265,11 @@
        GEN_FP16: op = {fp32_value(), half_value(0), half_value(0), half_value(0), half_value(0)};
        GEN_BF16: op = {fp32_value(), half_value(1), half_value(1), half_value(1), half_value(1)};
        GEN_CANCEL: op = cancel_operand(int'(cfg[k][3:1]));
++      GEN_DIRECTED: op = directed_op[k];
 +      GEN_NAN: begin
 +        op = nan_operand(int'(cfg[k][3:1]), nan_step[k]);
 +        nan_step[k]++;
@@ -863,7 +889,7 @@
        GEN_ODD_B: begin
          op = random96();
          op[27] = 1'b1;
-@@ -253,7 +290,7 @@
+@@ -253,7 +296,7 @@
      // both blocks call this once a cycle, so each steps through every index
      if (coef_sweep) begin
        coef_sweep_index++;
@@ -872,7 +898,7 @@
      end
      ctrl = ctrl_fixed;
      if (ctrl_random) begin
-@@ -284,6 +321,7 @@
+@@ -284,6 +327,7 @@
      endcase
    endfunction
  
@@ -880,7 +906,7 @@
    task automatic fail(string message);
      if (!failed || keep_going > 0)
        $display("BENCH FAIL cycle %0d test %s: %s", cycle, test, message);
-@@ -291,7 +329,7 @@
+@@ -291,7 +335,7 @@
      if (keep_going > 0)
        keep_going--;
      else
@@ -889,7 +915,40 @@
    endtask
  
    // Clock
-@@ -646,10 +684,57 @@
+@@ -337,6 +381,7 @@
+     case (casc_in_kind)
+       0: casc_in = 0;
+       1: casc_in = {$urandom, $urandom};
++      3: casc_in = directed_chain;
+       default: casc_in = {$urandom, fp32_value()};
+     endcase
+     for (int k = 0; k < 2; k++)
+@@ -603,6 +648,24 @@
+     tick(2);
+     write_coefficient(1, 5, 27'h7FFFFFF);
+     tick(20);
++
++    // Carries of every length through both accumulator adders. The chain input is 2^n - 1 and
++    // a product of 1 is added in the lower block, then in the upper one, so the carry runs
++    // from bit 0 to bit n and stops at a zero bit in each block in turn.
++    ctrl_fixed = 0;
++    set_cfg(0, block_cfg(1, 0, 0, 0, 0, 1, 0, 0));
++    set_cfg(1, block_cfg(1, 0, 0, 0, 0, 1, 0, 0));
++    gen_kind[0] = GEN_DIRECTED;
++    gen_kind[1] = GEN_DIRECTED;
++    directed_op[1] = {69'h0, 27'h1} | (96'h1 << 27);
++    casc_in_kind = 3;
++    for (int n = 1; n < 64; n++) begin
++      directed_chain = (64'h1 << n) - 64'h1;
++      for (int lower = 1; lower >= 0; lower--) begin
++        directed_op[0] = {69'h0, 27'(lower)} | (96'h1 << 27);
++        tick(2);
++      end
++    end
+     stop_traffic();
+     tick(20);
+   endtask
+@@ -646,10 +709,57 @@
        gen_kind[1] = GEN_CANCEL;
        tick(60);
      end
@@ -947,7 +1006,7 @@
    task automatic test_modes();
      load_coefficients();
      casc_in_kind = 2;
-@@ -678,6 +763,7 @@
+@@ -678,6 +788,7 @@
      set_cfg(0, block_cfg(0, 3, 0, 0, 0, 0, 1, 0));
      set_cfg(1, block_cfg(0, 3, 0, 0, 0, 0, 1, 0));
      tick(30);
@@ -955,7 +1014,7 @@
      stop_traffic();
      tick(30);
    endtask
-@@ -889,6 +975,7 @@
+@@ -889,9 +1000,13 @@
      cfg_random_pct = 0;
      stimulus_on = 0;
      coef_sweep = 0;
@@ -963,7 +1022,13 @@
      coef_sweep_index = 0;
      impulse_block = -1;
      impulse_op = 0;
-@@ -962,8 +1049,9 @@
++    directed_op[0] = 0;
++    directed_op[1] = 0;
++    directed_chain = 0;
+     products_checked = 0;
+     window_cycles = 0;
+     window_open = 0;
+@@ -962,8 +1077,9 @@
      endcase
      tick(5);
      $display("FIGURE cycles %0d", cycle);
