@@ -34,6 +34,11 @@ column modes           every ``coef_index`` from 0 to 15, with and without ``coe
 tile modes             the same sweep on both blocks
 column fp16_bf16,      NaN operands with one fraction bit set, in every field and at every bit
 tile float
+column gates           each block enabled without ``casc_en`` beside a disabled one for 30 cycles
+                       after the last write, the lower blocks first, then the upper ones
+tile integer           carries of every length: the chain input is 2^n - 1 for n = 1 to 63, and a
+                       product of 1 (M27, 1 x 1) is added in the lower block and then in the
+                       upper one
 =====================  ==========================================================================
 
 Reads whose value the sequence states carry that value, and the checker fails when the port or
@@ -108,6 +113,54 @@ make rule ``release-1-3-bench-fault-NAME`` of eco/release_1_3/bench.mk, which pa
 copy of the bench (``patch -p4 -d build/release_1_3/src``). The faulted copies' build folders are
 their own, and the bench in build/release_1_3/src/ was unchanged after the run.
 
+Draws held to the changed modules
+---------------------------------
+
+The default draws never reached the STATUS bits, so we drew again with scratch configurations
+that keep the unchanged modules out of the draw (build/release_1_3/mutants_column.toml and
+mutants_tile.toml, copies of the release 1.3 configurations with ``[[mutants.keep]]`` entries).
+The check refuses a keep that matches no instance, and a module inside a kept one has none, so
+only the changed module's neighbours can be listed. The column keeps mac_clock_control,
+mac_operand_staging, mac_result_staging and mac_tile, which leaves mac_config and the top's own
+reset registers and pins. The tile keeps the other five modules of mac_block and
+mac_prefix_adder, which leaves mac_operand_stage, mac_block's own logic and the tile's pins. A
+first try that kept mac_block left only the tile's pins (mutants_tile_trial), and one that listed
+every module failed on the empty keeps (mutants_column_trial). "New lines" counts the draws
+whose place in mutants.csv is a line added by the RTL patch.
+
+Each run was ``signoff run <scratch> --only design,bench,mutants --seed N`` on the committed
+bench (c365df4 and db16ec0), column at ``-j 2`` and tile at ``-j 1`` side by side.
+
+====================  ====  =========  =========  =========================================
+run                   seed  all        control    new lines (all caught)
+====================  ====  =========  =========  =========================================
+mutants_column_s1     1     29 of 30   20 of 20   8: ``data_status`` terms, ``err_clear``,
+                                                  ``is_status``, the refused decode, the
+                                                  ``cfg_drop`` reset
+mutants_column_s2     2     27 of 30   19 of 20   6: hold terms of both bits, the
+                                                  ``cfg_drop`` set, ``is_status``, decode
+mutants_column_s3     3     28 of 30   18 of 20   4: clear by ``ahb_hwdata[0]``,
+                                                  ``is_status`` address, decode, write term
+mutants_tile_s1       1     29 of 30   19 of 20   0
+mutants_tile_s2       2     28 of 30   20 of 20   2: the select's ``op_ctrl[4]`` and index
+mutants_tile_s3       3     28 of 30   19 of 20   2: the select's comparison and index
+mutants_tile_s4       4     28 of 30   19 of 20   1: the select's index constant
+====================  ====  =========  =========  =========================================
+
+Every run meets the bars of 26 of 30 and 14 of 20. All 18 column draws on the new lines were
+caught, by the resets run (14) and the ahb and m18_m9 runs, and so were the 5 in the tile, by
+the resets run. No draw on the new lines survived, so no STATUS test was added.
+
+The survivors of these draws lie outside the new lines. In mac_config they are the write strobes
+``block_written`` (s1 3, s2 26, s3 7 and 18), which only wake a tile's gate, the coefficient
+bus enable (s2 97, s3 94), which loads ``coef_addr`` and ``coef_data`` on cycles when no
+``coef_we`` is set and so writes nothing, the top's ``rst_q`` inverted (s2 9, a gate held open),
+``scan_en`` at the clock control stuck at 0 (s2 0, a test pin that sign-off holds at 0), and
+``block_reg`` losing its ``rst_n`` term (s3 99), which is open. In the tile they are in release
+1.2's part of mac_operand_stage: floating-point decode (s1 4, s2 6, s3 15 and 29, s4 28), the M9
+shape (s2 10, s4 14), ``s1_valid`` stuck at 1 (s1 90, s3 104) and the S2 ``casc_en`` reset
+(s4 104). These have no new test yet.
+
 Survivors
 ---------
 
@@ -134,8 +187,9 @@ tile 24 (seed 2)    bf16 significand of a zero exponent not cleared  none: a zer
                                                                      clears the product's present
                                                                      bit, so the significand is
                                                                      never used
-tile 22 (seed 4)    a propagate term of the accumulator's prefix     open
-                    adder stuck at 1
+tile 22 (seed 4)    a propagate term of the accumulator's prefix     carries of every length in the
+                    adder stuck at 1 (bits 42 to 57, level 4)        integer run; caught in
+                                                                     mutants_tile_new_s4
 column 7, 11, 17,   drain count bits, clock gate test pin, ``wake``  none: each only keeps a gate
 90, 102, 103, 107,  and ``in_reset`` terms (seeds 2 and 3), and of   open longer, or closes it within
 110; 11, 14, 94,    seed 4 the write strobe, ``needed[0]``, wake     the drain time that the
@@ -144,23 +198,74 @@ column 7, 11, 17,   drain count bits, clock gate test pin, ``wake``  none: each 
 column 18 (seed 2)  clock mux select inverter input stuck at 0       none in specified use:
                                                                      ``fab_clk`` is held low in
                                                                      scan mode
-column 101          lost reset of a control delay line in tile 3's   open; the capture run's short
-(seed 2)            lower block                                      reset caught the upper block's
-                                                                     copy in release 1.2
-column 111          block 13's ``en`` inverted in the gate's wake    open; a test that enables each
-(seed 2)            term                                             block alone in its tile for 36
-                                                                     cycles did not catch it on a
-                                                                     scratch copy of the RTL, and is
-                                                                     not in the patch
+column 101          lost reset of ``stage[0]`` of the control delay  open; the stale controls only
+(seed 2)            line in tile 3's lower block                     show after a reset of 1 or 2
+                                                                     edges at the tile, which the
+                                                                     column's ports give only across
+                                                                     a switch into capture, and the
+                                                                     capture run does not reach it
+column 111          block 13's ``en`` inverted in the gate's wake    each block alone in its tile in
+(seed 2)            term                                             the gates run; caught in
+                                                                     mutants_column_new_s2
 ==================  ===============================================  ===============================
+
+Answering the survivors
+-----------------------
+
+Tile 22 of seed 4 sticks the group propagate of bits 42 to 57 at 1 where it is combined with
+that of bits 26 to 41. It shows only when bits 26 to 41 of the adder's inputs all propagate, a
+carry arrives from below bit 26, and bits 42 to 57 stop it. Random operands are sign-extended
+and random chains fill every bit, so neither gives that pattern. The new carry sweep does:
+on the scratch build of the mutant with the new bench the integer run gives ``BENCH FAIL cycle
+1377 test integer: casc_out expected 0000040000000000 got 0400040000000000``, and the run
+mutants_tile_new_s4 (configuration mutants_tile_full.toml, the tile's release 1.3 configuration
+on the patched copy in build/release_1_3/mutants_src/, seed 4) caught it in the integer run.
+
+Column 111 of seed 2 makes block 13's ``en`` count as needed only while the block is disabled.
+Every earlier test kept the tile clocked through block 12 or ``casc_en``. With block 13 enabled
+alone the gate closes after its hold-open time and the block's results stop: ``BENCH FAIL cycle
+1206 test gates: res_data block 13 expected 000000000200003ff81 got 0000040000000000001``.
+
+Both failures were seen by rebuilding the stored mutant netlists of bench_tile_seed4 and
+bench_column_seed2 with the new bench copy (the simulator command from their bench0/build.log.cmd,
+with the copy's tb folder) and running one test with ``+signoff_mutant=N``. The same builds
+without a mutant pass every run tried (all seven tile runs, and gates, capture and resets in the
+column).
+
+Column 101 of seed 2 stays open. In the mutated netlist only ``stage[0]`` of tile 3's lower
+block keeps its value through the reset. After a reset of 3 edges or more at the tile the stale
+controls meet a zero product, accumulator and chain, and the specification allows nothing
+shorter at the column's ports except across a switch into capture. The capture run does that,
+but the rebuilt mutant still passes it, as well as gates and resets.
+
+New bench faults
+----------------
+
+========================  ======  ==============================================  ===========
+fault                     level   change                                          expected
+========================  ======  ==============================================  ===========
+coef_sweep_low_half       tile    the coefficient sweep's index stops at 7        modes run
+status_meet_idle          column  an idle cycle between the first clearing        ahb run
+                                  STATUS write and its refused transfer
+========================  ======  ==============================================  ===========
+
+Both are planted by ``release-1-3-bench-fault-NAME`` of eco/release_1_3/bench.mk like the other
+three. The scratch fault configurations (mutants_tile_faults.toml, mutants_column_faults.toml)
+plant them in the bench copy build/release_1_3/mutants_src/src instead, which already holds the
+new tests. mutants_tile_faults gave::
+
+    coef_sweep_low_half  caught by bench:run/test=modes: BENCH FAIL cycle 1378 test modes: a block took no enabled        integer operand with coef_use 1 and coef_index 8
+
+A local build of the faulted tile bench failed the same way before the run.
 
 Not done
 --------
 
-- No mutant has been drawn on the STATUS bits' logic in mac_config, at seeds 1 to 4. The directed
-  STATUS checks above were not run against mutants there.
-- Survivors tile 22 and column 101 and 111 of the extra seeds have no test yet.
+- Column 101 of seed 2 has no test that catches it.
+- The survivors of the held draws outside the new lines (above) have no new test, among them
+  ``block_reg`` without its reset term (column s3 99).
 - gatesim, lock and the whole sign-off were not run on the patched bench; the release 1.3
   configurations signoff/mac_column_1_3.toml and signoff/mac_tile_1_3.toml were not run.
-- The two new coverage checks (every pairing of class, ``coef_use`` and index; the counts of
-  set-wins and read meets) have no sign-off fault.
+- The read-meet count has no fault of its own. The set-wins count and the index pairing
+  (in the tile) each have one.
+- The faults are not yet in signoff/mac_column_1_3.toml and signoff/mac_tile_1_3.toml.
