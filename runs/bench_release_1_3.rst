@@ -232,6 +232,22 @@ with the copy's tb folder) and running one test with ``+signoff_mutant=N``. The 
 without a mutant pass every run tried (all seven tile runs, and gates, capture and resets in the
 column).
 
+Both new tests were then run through sign-off on the patched copy in build/release_1_3/mutants_src/
+with the release 1.3 configurations' own draws (mutants_tile_full.toml, mutants_column_full.toml):
+
+======================  ==========================================  ===============================================
+run                     checks, seed, cores                         result
+======================  ==========================================  ===============================================
+mutants_tile_new_s4     design, bench, mutants; seed 4; -j 1        PASS; mutants 30 of 30 and 20 of 20 (22 caught
+                                                                    by the integer run); 7 runs, 0.40 s of
+                                                                    simulation
+mutants_column_new_s2   design, bench, mutants; seed 2; -j 2        bench PASS, 16 of 16 items; the mutants check
+                                                                    had not finished when this record was written
+======================  ==========================================  ===============================================
+
+The tile's integer run grew to 1,488 cycles and the column's gates run from 1,195 to 1,289, well
+inside the 40 s allowed for all runs.
+
 Column 101 of seed 2 stays open. In the mutated netlist only ``stage[0]`` of tile 3's lower
 block keeps its value through the reset. After a reset of 3 edges or more at the tile the stale
 controls meet a zero product, accumulator and chain, and the specification allows nothing
@@ -256,12 +272,19 @@ new tests. mutants_tile_faults gave::
 
     coef_sweep_low_half  caught by bench:run/test=modes: BENCH FAIL cycle 1378 test modes: a block took no enabled        integer operand with coef_use 1 and coef_index 8
 
-A local build of the faulted tile bench failed the same way before the run.
+and mutants_column_faults (the three earlier faults and the new one, 753 s at ``-j 2``)::
+
+    modes_never_disabled  caught by bench:run/test=modes: BENCH FAIL cycle 1331 test modes: no chain read by an disabled        integer block from a        integer block
+    gate_sweep_late       caught by bench:run/test=gates: BENCH FAIL cycle 848 test gates: no wake on the 11-th edge after the last one
+    status_meet_idle      caught by bench:run/test=ahb: BENCH FAIL cycle 889 test ahb: 4 of 5 refused address phases met a clear of err
+    resets_gate_open      caught by bench:run/test=resets: BENCH FAIL cycle 534 test resets: no reset met a closed tile gate
 
 Not done
 --------
 
 - Column 101 of seed 2 has no test that catches it.
+- The result of mutants_column_new_s2's mutants check, which shows 111 caught through sign-off,
+  was not in when this record was committed. The rebuilt mutant above fails the gates run.
 - The survivors of the held draws outside the new lines (above) have no new test, among them
   ``block_reg`` without its reset term (column s3 99).
 - gatesim, lock and the whole sign-off were not run on the patched bench; the release 1.3
