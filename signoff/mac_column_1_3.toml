@@ -63,3 +63,10 @@ fails = "bench:run/test=gates"
 name = "resets_gate_open"
 build = "make -f eco/release_1_3/bench.mk release-1-3-bench-fault-resets_gate_open"
 fails = "bench:run/test=resets"
+
+# The ahb run must see five refused address phases meet a STATUS write that clears err. An idle
+# cycle here breaks the first meet.
+[[fault]]
+name = "status_meet_idle"
+build = "make -f eco/release_1_3/bench.mk release-1-3-bench-fault-status_meet_idle"
+fails = "bench:run/test=ahb"

@@ -23,3 +23,10 @@ reason = "a change after the masks may touch the routing layers only"
 what = "unread_input"
 names = ["op_ctrl[3]", "op_ctrl[11]"]
 reason = "from release 1.3 an operand's coef_index is taken modulo the bank depth of 8, so bit 3 of each block's index is not read"
+
+# The modes run must take every coef_index with and without coef_use in both classes. This sweep
+# stops at index 7. patch does not follow the build link, so a make rule plants it in the copy.
+[[fault]]
+name = "coef_sweep_low_half"
+build = "make -f eco/release_1_3/bench.mk release-1-3-bench-fault-coef_sweep_low_half"
+fails = "bench:run/test=modes"
