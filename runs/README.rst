@@ -408,7 +408,7 @@ views-c8    e4e70a7  views-check PASS             make views-check with the corn
 Release 1.3
 -----------
 
-These runs were made on this machine's working build, not from a fresh clone. Slacks are in ps,
+whole-10 and ci8 ran in fresh clones; the other runs were made on this machine's working build. Slacks are in ps,
 sign-off's unless the result says flat, setup at SS and hold at FF. The build column names what
 each run started from, and runs/release_1_3.rst and release_1_3_fit.rst give the account.
 
@@ -444,6 +444,16 @@ hyb-1        base-1's column with    SIGNOFF PASS mac_column, 32   make release-
                                                                    16 chains of 35,829 flops, SLVT 0%, tile drop
                                                                    VDD 0.35% and VSS 0.28%. Accepts the tile's
                                                                    change at the column only, never released.
+whole-10     8857bda, fresh clone    SIGNOFF PASS mac_tile, 28;    Release 1.3's whole run of record, make
+                                     mac_column, 31;               signoff at 8 threads, 18:57 to 20:51 UTC,
+                                     mac_tile-release_1_3, 29      exit 0. Every digest of both lists matched,
+                                     passed. Own checks PASS       the changed digest failed as it should, and
+                                                                   every figure equals base-1's and t13-1's.
+t13-rel      815f4f3, whole-10's     SIGNOFF PASS                  signoff run --release with its own --out, on
+             databases rebuilt in    mac_tile-release_1_3, 30      the final bench patch (27daec5 added two
+             the working build       passed                        tests) and the tile's coverage fault.
+ci8          815f4f3, fresh clone,   28 of 28 steps passed,        .ci/run, release 1.3's benches with coverage
+             empty HOME              2,128 s                       and mutants among the steps.
 ===========  ======================  ============================  ===============================================
 
 Release 1.1 trials

@@ -7,6 +7,18 @@ coefficient index taken modulo the bank depth. The tile's item is built and sign
 metal-only change. The top's two items do not fit the spares within reach and need new base
 layers (release_1_3_fit.rst), so release 1.3 is not complete and nothing of it is handed off.
 
+The run of record is whole-10: one ``make signoff NUM_CORES=8 COLUMN_THREADS=8 SIGNOFF_CORES=8``
+in a fresh clone of commit 8857bda, build/ linked to an empty folder under /var/cache, the lock
+folder beside the clone (18:57 to 20:51 UTC, exit 0)::
+
+    SIGNOFF PASS mac_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mac_column: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS mac_tile-release_1_3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Every own check inside it passed, on release 1.2 and on the column with release 1.3's tile. Its
+figures equal those of the earlier runs on the working build (base-1, t13-1, hyb-1), which found
+the same digests.
+
 Base
 ----
 
@@ -23,7 +35,8 @@ changes one digit of the first digest and the check fails::
     sha256sum: WARNING: 1 computed checksum did NOT match
 
 Both of the base's own configurations still pass on the rebuild, with release 1.2's figures:
-SIGNOFF PASS mac_tile (28 passed) and SIGNOFF PASS mac_column (31 passed).
+SIGNOFF PASS mac_tile (28 passed) and SIGNOFF PASS mac_column (31 passed). In whole-10 the fresh
+clone's rebuild matched every digest of both lists (``: OK`` for all eleven files).
 
 Tile
 ----
@@ -64,7 +77,19 @@ the synthesis of the patched RTL, ``rtl`` against the patched RTL, and the patch
     SIGNOFF PASS mac_tile-release_1_3: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 ``frozen`` gave cells added, removed, resized and moved 0, nets rerouted 4. The first such run
-(t13-1, with ``--record``) wrote the configuration's figures to runs/signoff.csv.
+(t13-1, with ``--record``) wrote the configuration's figures to runs/signoff.csv, and whole-10's
+run compared with them (``record`` passed, 29 checks in all).
+
+Release bars. whole-10's tile run used the bench patch of its commit. Two tests were added to the
+bench patch after it (27daec5: carries of every length through the accumulator adders, each block
+enabled alone past the hold-open time) with a fault for each new coverage check, so the release
+bars ran on the final patches (run t13-rel, commit 815f4f3, ``signoff run --release`` with its own
+--out, on whole-10's databases as rebuilt in the working build)::
+
+    PASS  bench        10 of 10 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       1 of 1 items passed
+    SIGNOFF PASS mac_tile-release_1_3: 30 passed; not applicable: macros, antenna, rebuilt, levels
 
 The release column with release 1.3's tile
 ------------------------------------------
@@ -85,8 +110,9 @@ map and the spare count.
 Before and after
 ----------------
 
-Release 1.2 is run base-1 (the rebuild, equal to whole-8); release 1.3's tile is run t13-1 and the
-column with it run hyb-1. Slack in ps, worst over the level.
+Release 1.2 is run whole-10's base (equal to whole-8 and base-1); release 1.3's tile is whole-10's
+release 1.3 run (equal to t13-1) and the column with it run hyb-1. Flat figures are whole-10's own
+checks. Slack in ps, worst over the level.
 
 =====================================  ===============  ===============
 figure                                 release 1.2      release 1.3 tile
@@ -105,6 +131,7 @@ column setup / hold (func)             +3.8 / +7.3      +3.8 / +7.3
 column power (virus, SS)               90.032 mW        90.033 mW
 flat column setup SS / hold FF         +2.4 / +7.3      +2.4 / +7.3
 flat clock spread SS / FF              52.6 / 39.8      52.5 / 39.8
+flat shift hold FF                     +7.4             +7.4
 tile spares in use / free              0 / 456          0 / 456 (ties of
                                                         spare_06, spare_18
                                                         on 2 pins each)

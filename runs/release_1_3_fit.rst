@@ -82,7 +82,10 @@ Its flat timing on its own extraction (make release-1-3-column-timing) misses bo
     func   FF      hold     -4.6    eco_drop_hold, ahb_hwdata[1] -> spare_03_SDFHx1_R
     shift  FF      hold     -4.1    eco_err_hold, ahb_hwdata[0] -> spare_00_SDFHx1_R
 
-The read path runs 68 um out to spare_01 and back to the output buffer of ``ahb_hrdata[1]``.
+The read path runs 68 um out to spare_01 and back to the output buffer of ``ahb_hrdata[1]``. The
+timing step stopped the make target there, which shows it failing on a miss::
+
+    flat_timing: FAIL: 37 problem(s); paths in build/release_1_3/timing/column_status_reach75
 
 So the top's part of release 1.3 needs new base layers: at least one more pool within 40 um of
 the slave's registers (the south band between x = 95 and 130 um), or a respin of the top. The

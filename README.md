@@ -19,7 +19,7 @@ target open since release 1.1: the mean clock arrival at the port registers.
 
 Release 1.3 is a change of function in the metal layers of release 1.2 (the plan, section
 Release 1.3). It is open and nothing of it is handed off. Its tile part (the coefficient index
-taken modulo 8) is built and signed off (run t13-1). Its top part (INFO's revision and the
+taken modulo 8) is built and signed off (runs whole-10 and t13-rel). Its top part (INFO's revision and the
 STATUS register) does not fit the spares within reach of the AHB-Lite slave and needs new base
 layers (runs/release_1_3_fit.rst), so it is not built. A column with release 1.3's tile under release
 1.2's top must not be released, because it would read INFO revision 0 while taking `coef_index`
@@ -55,20 +55,20 @@ scripts on the same build. runs/history.rst gives the same rows in full, with th
 | tile and column models against flat timing | within 5 ps | tile 2.5 ps, column 3.4 ps optimistic |
 
 Release 1.3 must meet every target above on its patched databases, and its own targets below.
-The tile's figures are those of the database that run t13-1 signed off, and runs/README.rst
-describes each run. The whole run from a fresh clone, whole-10 at commit 8857bda, is not yet
-recorded.
+The tile's figures are those of the whole run from a fresh clone, whole-10 at commit 8857bda
+(exit 0; the release bars passed as run t13-rel at commit 815f4f3), and runs/README.rst describes
+each run.
 
-| release 1.3 target | specification | tile (the database of run t13-1) | column |
+| release 1.3 target | specification | tile (run whole-10) | column |
 |---|---|---|---|
-| rebuilt base, routed DEF and Liberty digests | equal to run whole-8's at each level | run base-1's digests, checked by `make signoff` | run base-1's digests, checked by `make signoff` |
-| base sign-off configurations on the rebuilt base | SIGNOFF PASS at each level | 28 passed, +21.8 / +8.2 ps, 10.161 mW (base-1) | 31 passed, +3.8 / +7.3 ps, 90.032 mW (base-1) |
-| ECO sign-off with `frozen`, `equiv` and `rtl` | SIGNOFF PASS at each level | 28 passed, +21.6 / +8.2 ps, 10.161 mW (t13-1) | not built |
+| rebuilt base, routed DEF and Liberty digests | equal to run whole-8's at each level | run base-1's digests, matched by whole-10 | run base-1's digests, matched by whole-10 |
+| base sign-off configurations on the rebuilt base | SIGNOFF PASS at each level | 28 passed, +21.8 / +8.2 ps, 10.161 mW (whole-10) | 31 passed, +3.8 / +7.3 ps, 90.032 mW (whole-10) |
+| ECO sign-off with `frozen`, `equiv` and `rtl` | SIGNOFF PASS at each level | 29 passed, +21.6 / +8.2 ps, 10.161 mW (whole-10); release bars 30 passed (t13-rel) | not built |
 | cells added | 0 | 0 | not built |
 | nets rerouted | exactly the patch's nets at each level | 4, exactly the patch's list | not built |
 | spares used and free by type after the change | recorded | none of the 456 used as a gate, the ties of spare_06 and spare_18 drive 2 pins each | not built |
 | GDS layers that differ from release 1.2's | metal and via only | M2 to M5, V1 to V4 | not built |
-| setup and hold, func and shift | closed on the same routed database | sign-off +21.6 / +8.2 ps (t13-1), through the changed nets +628.1 / +74.5 ps and no path in shift (runs/release_1_3_fit.rst) | not built |
+| setup and hold, func and shift | closed on the same routed database | sign-off +21.6 / +8.2 ps (whole-10), through the changed nets +628.1 / +74.5 ps and no path in shift (runs/release_1_3_fit.rst) | not built |
 | tile LEF, pin order of both levels | the same files as release 1.2's | release 1.2's LEF kept (the abstract is equal pin by pin), pin order equal | not built |
 
 The digests are those of this machine's rebuild of release 1.2, since run whole-8's own files are
@@ -95,7 +95,7 @@ handed off.
 | 1.0 | 5e2e357 | up to e2b7a15 | whole-2 (runs/signoff_whole.rst) |
 | 1.1 | 5ee683b | up to 0373c32 | whole-4 (runs/release_1_1.rst) |
 | 1.2 | 916584c | 1ca7f24, trials after it | whole-8 (runs/release_1_2.rst) |
-| 1.3 | 916584c rebuilt (digests in runs/release_1_2_*.sha256), plus the patches in eco/release_1_3/ of commit to be filled | runs/release_1_3.rst, runs/release_1_3_fit.rst | none, open and not handed off |
+| 1.3 | 916584c rebuilt (digests in runs/release_1_2_*.sha256), plus the patches in eco/release_1_3/ of commit 815f4f3 (the tile part only) | runs/release_1_3.rst, runs/release_1_3_fit.rst | none, open and not handed off |
 
 A release is rebuilt by checking out its design commit in a clean clone, linking build/ to an
 empty folder, placing the specification's lock folder beside the clone, where `signoff lock`
@@ -117,8 +117,10 @@ gives the account of each release.
 arithmetic, the four-state reset simulation, the own checks on their bad inputs (the spare
 count, the ECO stage's DEF and GDS comparisons, the cone proofs, the patch's reach and the
 views' corner order among them), both
-testbenches with coverage and mutants, the tile through placement with its floorplan and supply
-checks and an equivalence proof, and the early sign-off of both levels. CI runs `bash .ci/run`,
+testbenches with coverage and mutants, release 1.3's patched benches with theirs, the LEF and
+mask-list comparisons on their cases, the tile through placement with its floorplan and supply
+checks and an equivalence proof, and the early sign-off of both levels. At commit 815f4f3 all 28
+steps passed in a fresh clone with an empty HOME (run ci8, 2,128 s). CI runs `bash .ci/run`,
 which calls the steps of `make test` one by one and counts them. `make signoff` rebuilds both
 levels from the RTL to GDS and runs the sign-off and the project's own checks, and `make views`
 then collects the hand-off views in build/handoff. doc/integration.rst is the note for the
@@ -137,8 +139,11 @@ runs/open_items.rst gives each item in full.
 - Clock power met through the tree builder's slew aim, with the trunk's wire untouched
   (runs/column_clock_slew.rst). The tile's power, 10.161 mW against 10.19 mW, depends on
   how far the repair at global routing resizes it (runs/tile_port_buffers.rst).
-- The ECO stage maps one gate at a time and does not time the result. The configuration cone
-  trial's misses under the first mapping rule stay listed (runs/release_1_2.rst).
+- The ECO stage maps one gate at a time. Its timing step (flat through the changed nets and the
+  cells they reach, SS and FF, both modes, on its own extraction) is written as release 1.3's make
+  targets, and was seen to fail on the top's draft mapped at a 75 um reach
+  (runs/release_1_3_fit.rst). The configuration cone trial's misses under the first mapping rule
+  stay listed (runs/release_1_2.rst).
 - The ECO stage's clock load check uses the flow's extraction, and only trial c1's sign-off was
   run again with the keep-out (runs/eco_clock_keepout.rst).
 - The column variant's `frozen` sees the tile as one cell (runs/release_1_2.rst).
