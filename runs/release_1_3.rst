@@ -146,7 +146,9 @@ Not done
   so there is no column sign-off of release 1.3, no ``equiv`` or ``rtl`` of the top against the
   patched RTL on a layout, no hand-off (``make views``) and no release bars for the column. The
   column's configuration (signoff/mac_column_1_3.toml) runs only its bench, coverage and mutants
-  checks in ``make test``.
+  checks in ``make test``. Its bench and its four faults were run once on the final patches (run
+  c13-faults, commit 63c16a4, ``--only lock,design,bench,faults``): bench 16 of 16 items, faults 4
+  of 4 caught.
 - The ECO stage's shift timing of rerouted scan nets was not exercised: the tile's change uses no
   spare flop.
 - The 450 ps clock arrival at the column's port registers stays open, as in release 1.2.
