@@ -66,8 +66,10 @@ scan_out           out        16      scan chain outputs
 =================  =========  ======  =====================================================
 
 In functional use ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low. In shift
-``fab_clk`` is held low. ``scan_out`` is 0 in the RTL. The scan chains are stitched in the
-layout.
+``fab_clk`` is held low. With ``scan_en`` at 0 (capture) the column works as in functional use,
+on ``scan_clk``, with both resets held inactive. ``scan_mode`` changes only while ``fab_clk``
+and ``scan_clk`` are both low. ``scan_out`` is 0 in the RTL. The scan chains are stitched in
+the layout.
 
 Tile ports
 ~~~~~~~~~~
@@ -139,7 +141,7 @@ Per-cycle controls
 =====  ===========  =========================================================================
 bit    name         function
 =====  ===========  =========================================================================
-3:0    coef_index   coefficient entry, taken modulo ``COEF_DEPTH`` (see Coefficient bank)
+3:0    coef_index   coefficient entry (see Coefficient bank)
 4      coef_use     the coefficient replaces the a operand of every lane
 5      acc_load     the accumulator is not added for this operand (starts a new sum)
 6      preadd_sub   the M27 pre-adder subtracts D instead of adding it
@@ -276,11 +278,12 @@ M18, res_sel = 1       {p1[36:0], p0[36:0]}
 M9, res_sel = 0        {10'b0, acc}
 M9, res_sel = 1        {2'b0, p3[17:0], p2[17:0], p1[17:0], p0[17:0]}
 FP32, FP16, BF16       {42'b0, R}
-disabled, discarded    74'b0
+disabled               74'b0
 =====================  ===================================================================
 
-Product fields are the low bits of each product in two's complement. They are exact except
-for a signed 18-bit a0 or a1 times an unsigned 19-bit b, whose product needs 38 bits.
+A discarded operand has no result of its own (see the drain rule). Each product field holds the
+low 37 (M18) or 18 (M9) bits of the exact product, which is exact in two's complement unless a
+and b are both unsigned, and then exact as an unsigned number.
 
 Latency
 -------
@@ -288,14 +291,14 @@ Latency
 Latency counts clock edges from the edge that samples ``op_data`` and ``op_ctrl`` to the edge
 that launches the result on ``res_data``. In every cycle without a result, ``res_data`` is 0.
 
-===========================  ========  ===============
-                             integer   floating point
-===========================  ========  ===============
-result of block k            8         10
-accumulator written          6         8
-chain_in read                6         6
-extra cycles for each block  1         3
-===========================  ========  ===============
+=============================================  ========  ===============
+                                               integer   floating point
+=============================================  ========  ===============
+result of block k                              8         10
+accumulator written                            6         8
+chain_in read                                  6         6
+fabric's operand delay of each further block   1         3
+=============================================  ========  ===============
 
 Rows two and three count edges from the same sampling edge. The fabric delays the operands of
 block k by k cycles in integer modes and 3k cycles in floating-point modes, so each block reads
@@ -510,9 +513,10 @@ reset registers high, and the registers themselves go on sampling the ports on e
 the selected clock. A reset held low across a switch from func into capture therefore acts on
 the tiles only for the func edges that remain. If the top first samples ``rst_n`` low on edge
 E and ``scan_mode`` rises after edge E+n, each tile samples its ``rst_n`` low on edges E+1 to
-E+n only, however small n is. A reset that the top's registers have already sampled low when
-``scan_mode`` falls acts at once. The top's result staging is cleared, and each tile samples
-its ``rst_n`` low, on the first edge after ``scan_mode`` falls.
+E+n only, however small n is. For n = 1, ``res_data`` shows the tile's last result from before
+the reset on the first edge after ``scan_mode`` rises. A reset that the top's registers have
+already sampled low when ``scan_mode`` falls acts at once. The top's result staging is
+cleared, and each tile samples its ``rst_n`` low, on the first edge after ``scan_mode`` falls.
 
 Clock gates
 -----------

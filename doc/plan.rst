@@ -161,7 +161,7 @@ Column
 Eight tiles stack to 8 x 59.67 = 477.4 um. The column's height is a whole number of 100 um so
 that a column stacked on it sees the same bump pattern, so it is 500 um. The remaining 22.6 um
 holds a south band of 6.75 um (AHB-Lite slave, clock root, scan pins), a north margin of
-4.87 um for the ``casc_out`` buffers, and seven equal channels of 1.578 um between tiles, which
+4.84 um for the ``casc_out`` buffers, and seven equal channels of 1.578 um between tiles, which
 carry only the cascade and the top's straps. The width is the tile's 119.232 um, a west strip
 of 10.46 um for the operand staging, the configuration registers and the clock gates, and an
 east strip of 4.77 um for the result staging, 134.46 um in all. The east strip is sized from

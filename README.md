@@ -44,7 +44,7 @@ scripts on the same build. runs/history.rst gives the same rows in full, with th
 | static drop from the bumps at 1.25 times the virus power | at most 3% | VDD 1.11%, VSS 1.55% |
 | throughput, 9x9 products / fp32 multiply-adds a cycle | 64 / 16 | 64 / 16 |
 | latency of block 0, integer / floating point | at most 9 / 13 cycles | 8 / 10 |
-| latency a further block, integer / floating point | 1 / at most 3 cycles | 1 / 3 |
+| added by each further block through the fabric's operand delay, integer / floating point | 1 / at most 3 cycles | 1 / 3 |
 | size, instances | about 202,000 | 202,094 synthesized, 4,047 spares added in layout |
 | coverage, lines and branches | 90% | 100% |
 | mutants killed, all / control logic | 26 of 30 / 14 of 20 | tile 30 / 20, column 28 / 19 |
