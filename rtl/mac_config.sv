@@ -43,6 +43,7 @@ module mac_config #(
   logic [7:0]  data_word;
   logic        error_first;
   logic        error_second;
+  logic        error_shown;
   logic        mode_reserved;
   logic        write_now;
 
@@ -81,8 +82,12 @@ module mac_config #(
   end
 
   // Responses
-  assign ahb_hreadyout = ~error_first;
-  assign ahb_hresp = error_first | error_second;
+  // A transfer refused on the edge that first samples the configuration reset low sets
+  // error_first, which the reset clears one edge later. Its first cycle is masked so that the
+  // slave answers OKAY, while a response that began an edge earlier keeps its second cycle.
+  assign error_shown = error_first & rst_n;
+  assign ahb_hreadyout = ~error_shown;
+  assign ahb_hresp = error_shown | error_second;
 
   // Register writes
   // Reserved modes

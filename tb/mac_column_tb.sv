@@ -899,6 +899,22 @@ module mac_column_tb;
     gen_kind[6] = GEN_FP32;
     tick(30);
 
+    // A transfer refused on the edge that first samples ahb_hresetn low gets no ERROR
+    // response, and one refused on the edge before gets both cycles of its ERROR response.
+    ahb_wait();
+    tick(3);
+    ahb_push(1, 12'h044, 2'b10, 0, 3'b010, 0);
+    ahb_hresetn = 0;
+    tick(3);
+    ahb_hresetn = 1;
+    tick(3);
+    ahb_push(1, 12'h040, 2'b10, 1, 3'b010, 32'h1);
+    tick(1);
+    ahb_hresetn = 0;
+    tick(3);
+    ahb_hresetn = 1;
+    tick(2);
+
     // ahb_hresetn alone during floating-point traffic: every block becomes a disabled M27
     // block, the drain rule discards, and tile 3's bank is cleared with its gate closed
     ahb_wait();

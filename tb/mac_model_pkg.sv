@@ -661,21 +661,27 @@ package mac_model_pkg;
       return 32'h0;
     endfunction
 
+    // While the configuration reset is registered low the slave answers OKAY, so a transfer
+    // refused on the edge that first samples the reset low starts no ERROR response.
+    function bit config_reset_held();
+      return !(hrst_1 | scan_1);
+    endfunction
+
     // response in the current cycle
     function bit expected_hreadyout();
       if (ahb_state == AHB_DATA)
-        return !address_error(dp_write, dp_addr, dp_size);
+        return config_reset_held() || !address_error(dp_write, dp_addr, dp_size);
       return 1;
     endfunction
 
     function bit expected_hresp();
       if (ahb_state == AHB_DATA)
-        return address_error(dp_write, dp_addr, dp_size);
+        return !config_reset_held() && address_error(dp_write, dp_addr, dp_size);
       return (ahb_state == AHB_ERROR2);
     endfunction
 
     function bit read_data_phase();
-      return ahb_state == AHB_DATA && !dp_write && expected_hreadyout();
+      return ahb_state == AHB_DATA && !dp_write && !address_error(dp_write, dp_addr, dp_size);
     endfunction
 
     function bit in_data_phase();
