@@ -14,9 +14,6 @@ include tests/cases/spare_checks.mk
 include tests/cases/eco_checks.mk
 include tests/cases/eco_cone.mk
 include tests/cases/flow_checks.mk
-include eco/release_1_3/source.mk
-include eco/release_1_3/release.mk
-include eco/release_1_3/bench.mk
 
 SIGNOFF ?= signoff
 comma := ,
@@ -33,14 +30,14 @@ TILE_PLACED_DEF = $(TILE_BUILD)/def/3_place.def
 run_signoff = mkdir -p $(CI_OUT) && $(SIGNOFF) run -j $(SIGNOFF_CORES) $(1) > $(CI_OUT)/$(2).log 2>&1; status=$$?; \
   tail -3 $(CI_OUT)/$(2).log; test $$status -eq 0 && grep -q "$(3)" $(CI_OUT)/$(2).log
 
-.PHONY: test print-test-steps fp-cases rtl-list xprop bench-tile bench-column early-tile early-column \
+.PHONY: test print-test-steps fp-cases rtl-list xprop bench-tile bench-column early-tile early-column tile-digests case-tile-digests \
         tile-placed-def tile-floorplan-check tile-equiv signoff signoff-tile signoff-column \
         own-checks views views-check views-timing case-read-views case-view-corners case-model-timing case-tile-model-timing views-cases \
         picture spare-pictures clean
 
 TEST_STEPS = fp-cases xprop case-xprop case-scan-shift case-scan-hold case-scan-negedge case-slvt case-ir-maps case-hold-buffers \
   eco-check-cases eco-cone-cases case-read-views case-view-corners bench-tile bench-column tile-placed-def flow-check-cases tile-floorplan-check case-spare-cells case-spare-cells-faults case-eco-patch-reach \
-  tile-equiv early-tile early-column case-lef-same case-mask-list bench-tile-1-3 bench-column-1-3
+  tile-equiv early-tile early-column
 
 test: $(TEST_STEPS)
 	@echo "make test: every step passed"
@@ -102,23 +99,32 @@ early-tile: tile-placed-def
 early-column: column-synth
 	$(call run_signoff,signoff/mac_column.toml --early $(COLUMN_NETLIST),early_column,SIGNOFF PARTIAL)
 
-# Full rebuild of both levels of release 1.2, checked byte for byte against its digests, its whole
-# sign-off, then release 1.3's change on it
-signoff: signoff-tile signoff-column own-checks release-1-2-views release-1-3
+# Full rebuild of both levels, their sign-off, the own checks and the column's views
+signoff: signoff-tile signoff-column own-checks column-views
 
+# The tile's RTL and scripts are release 1.2's, so its routed DEFs and views must be release 1.2's
+# byte for byte
 signoff-tile:
 	$(MAKE) tile-place tile-cts tile-route tile-final tile-def DEF_STAGE=6_final tile-views
+	$(MAKE) tile-digests case-tile-digests
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_tile.toml --out $(TILE_OUT)
 
 signoff-column:
 	$(MAKE) column-eco
-	$(MAKE) release-1-2-layout-digests case-release-digests
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/mac_column.toml --out $(COLUMN_OUT)
 
-# The column's Liberty views come from its sign-off parasitics
-release-1-2-views:
-	$(MAKE) column-views
-	$(MAKE) release-1-2-view-digests
+TILE_DIGESTS = runs/release_1_2_layout.sha256
+tile-digests:
+	mkdir -p $(CI_OUT)
+	grep ' build/mac_tile/' $(TILE_DIGESTS) > $(CI_OUT)/tile.sha256
+	sha256sum --check --strict $(CI_OUT)/tile.sha256
+
+# The same check on a list with one digit of the tile's DEF digest changed, after the layout
+case-tile-digests:
+	mkdir -p $(CASE_LOG)
+	grep ' build/mac_tile/' $(TILE_DIGESTS) | awk -v OFS="  " \
+	  'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' > $(CASE_LOG)/tile_changed.sha256
+	$(call expect_failure,$@,sha256sum --check --strict $(CASE_LOG)/tile_changed.sha256,6_final.def: FAILED$$)
 
 own-checks:
 	python3 scripts/flat_timing.py $(FLAT_INPUTS) --sdc func=constraints/mac_column_func.sdc \

@@ -311,9 +311,10 @@ with ``frozen`` against the release column and ``levels`` on the tile's variant 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 934c8dc, the last commit that changed it. The tile's
-outline above is fixed in its flow settings, and the column's outline is built on it. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL was frozen in commit 934c8dc. The one change since then is release 1.2.1's, in the
+AHB-Lite slave's responses (commit ff49883), which a failing case of the column testbench asked
+for. The tile's outline above is fixed in its flow settings, and the column's outline is built
+on it. Later RTL changes need a reason from a report, a review or a failing test.
 
 Verification
 ------------
@@ -333,6 +334,25 @@ the products and the chain input are zero anyway; in the column, three mutants t
 a clock gate open more often (the wake term stuck at 1, the control reset register stuck at 0,
 the reset term of the gate inverted), which by the specification changes no port. Their
 equivalence proofs did not finish in the sign-off command's time, so they count as survivors.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with one change in the top's AHB-Lite slave. A transfer refused on
+the edge that first samples ``ahb_hresetn`` low gets no ERROR response, since the configuration
+reset is registered low from that edge on (interface specification, Resets). The slave masks
+the first ERROR cycle with its registered reset, which is two gates on ``ahb_hreadyout`` and
+``ahb_hresp``. A response that began an edge earlier keeps its second cycle.
+
+The change is made in rtl/ and laid out by a new run of the top from the same scripts, so that
+the checkout describes the design as built and the specification's testbench runs on it as it
+stands. An ECO on release 1.2's spares would have kept rtl/ at release 1.2 with the mend as a
+patch to a copy, as the requirements ask of an ECO, and left the specification's column
+testbench failing on rtl/. The tile's RTL and scripts are release 1.2's, and ``make signoff``
+fails unless its routed DEFs, Liberty views and LEF equal release 1.2's byte for byte (the tile
+lines of runs/release_1_2_layout.sha256), so the tile keeps release 1.2's base and metal layers.
+The top's layers are new. Ports, pins and their order, outlines, latency, throughput, clocks,
+modes and scan are release 1.2's.
 
 Release 1.3
 -----------
@@ -396,11 +416,14 @@ base layers, which is recorded and reported. The function is not cut to make it 
 How it is built
 ~~~~~~~~~~~~~~~
 
-rtl/, tb/ and the flow scripts stay release 1.2's, so make rebuilds the released base and CI goes
-on building and proving it. ``make signoff`` first rebuilds release 1.2's routed databases and
-fails unless each level's routed DEF and Liberty views equal run whole-8's byte for byte, by
-SHA-256 digests kept in the run record. ``frozen`` and the mask list compare against this
-rebuild, and only the digests tie it to the released masks.
+Release 1.3 is built on release 1.2's checkout, and its make includes and patches in
+eco/release_1_3/ run at commit b122057, where rtl/ and tb/ are release 1.2's. There ``make
+signoff`` first rebuilds release 1.2's routed databases and fails unless each level's routed DEF
+and Liberty views equal run whole-8's byte for byte, by SHA-256 digests kept in the run record
+(runs/release_1_2_layout.sha256 and runs/release_1_2_views.sha256). ``frozen`` and the mask list
+compare against this rebuild, and only the digests tie it to the released masks. From release
+1.2.1 on, the checkout holds the mended slave and the top has new base layers, so make no longer
+builds release 1.3, and release 1.3 waits.
 
 The RTL and bench changes are patches in eco/release_1_3/, which make applies to a copy. The copy
 is synthesized, and that netlist is the reference for ``equiv``. Each level's layout patch is
