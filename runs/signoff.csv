@@ -4,18 +4,18 @@ mac_column,bench_fp32_madd_per_cycle,16
 mac_column,bench_latency_float_cycles,10
 mac_column,bench_latency_integer_cycles,8
 mac_column,bench_products_9x9_per_cycle,64
-mac_column,cell_area_um2,2302.66
+mac_column,cell_area_um2,2311.44
 mac_column,core_area_um2,66515.3
 mac_column,die_area_um2,67230
 mac_column,excepted_endpoints,32
 mac_column,exceptions,8
-mac_column,hold_slack_ns,0.007303
+mac_column,hold_slack_ns,0.004488
 mac_column,period_ns,1.176
-mac_column,power_mw,90.0324
-mac_column,setup_slack_ns,0.003819
-mac_column,synth_cells,7948
+mac_column,power_mw,89.953
+mac_column,setup_slack_ns,0.002199
+mac_column,synth_cells,7953
 mac_column,timed_endpoints,20226
-mac_column,wire_length_um,255693
+mac_column,wire_length_um,245267
 mac_tile,bench_cycles,2041
 mac_tile,bench_products_9x9_per_cycle,8
 mac_tile,cell_area_um2,3839.54
