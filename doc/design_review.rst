@@ -329,8 +329,9 @@ what could not run without the top's part.
      - rtl/, tb/ and the flow scripts stay release 1.2's. The RTL and bench changes are patches
        in eco/ that make applies to a copy. Each level has its own ECO sign-off configuration
        with the same locked limits, a ``[frozen]`` table and its own targets.
-     - rtl/ and tb/ are unchanged, and the changes are patches in eco/release_1_3/.
-       signoff/mac_tile_1_3.toml and signoff/mac_column_1_3.toml exist. The tile's passes (run
+     - At commit b122057, where release 1.3 is built, rtl/ and tb/ are release 1.2's and the
+       changes are patches in eco/release_1_3/. signoff/mac_tile_1_3.toml and
+       signoff/mac_column_1_3.toml exist. The tile's passes (run
        t13-1, SIGNOFF PASS, 28 passed). The column's was not run, because the top's part is not
        built.
    * - E3
@@ -341,10 +342,12 @@ what could not run without the top's part.
      - high
      - The base build fails unless each level's routed DEF and Liberty views equal run
        whole-8's byte for byte, by SHA-256 digests kept in the run record.
-     - ``make signoff`` checks the rebuilt base against runs/release_1_2_layout.sha256 and
-       runs/release_1_2_views.sha256 (``release-1-2-layout-digests``,
-       ``release-1-2-view-digests``). ``case-release-digests`` was seen to fail on a changed
-       digest. The digests are those of the rebuild on this machine (run base-1), because run
+     - At commit b122057 ``make signoff`` checks the rebuilt base against
+       runs/release_1_2_layout.sha256 and runs/release_1_2_views.sha256
+       (``release-1-2-layout-digests``, ``release-1-2-view-digests``), and
+       ``case-release-digests`` was seen to fail on a changed digest. From release 1.2.1 it
+       holds the tile to that list's tile lines (``tile-digests``, with ``case-tile-digests``
+       seen to fail). The digests are those of the rebuild on this machine (run base-1), because run
        whole-8's own files are not here to read.
    * - E4
      - The rule that a set wins over a clear on one edge cannot apply to ``cfg_drop``, because

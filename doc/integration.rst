@@ -30,20 +30,20 @@ blocks M1 to M7 only. M8 and M9 hold only power. The column uses no metal above 
 other supply.
 
 The maps of static drop under the power-virus workload are delivered with the views (ir/, at the
-workload's power and at 1.25 times it). The worst points in run whole-8, in % of 0.63 V:
+workload's power and at 1.25 times it). The worst points in run whole-12, in % of 0.63 V:
 
 ==============================  ==========  ==========  ==================
 level, rail                     workload    1.25 times  limit at 1.25 times
 ==============================  ==========  ==========  ==================
-column grid from bumps, VDD     0.54 %      0.68 %      3 % with the tile
-column grid from bumps, VSS     0.96 %      1.20 %      3 % with the tile
+column grid from bumps, VDD     0.75 %      0.94 %      3 % with the tile
+column grid from bumps, VSS     1.43 %      1.79 %      3 % with the tile
 tile from its pins, VDD         0.35 %      0.44 %      1.5 %
 tile from its pins, VSS         0.28 %      0.35 %      1.5 %
 ==============================  ==========  ==========  ==================
 
-The column's power under the workload is 90.03 mW at SS, each tile 10.16 mW of it. The column
-grid's worst VSS point lies in the south-west corner, where the clock trunk's first repeater,
-tile 0's clock gate and its delay cell switch on every edge.
+The column's power under the workload is 89.95 mW at SS, each tile 10.16 mW of it. The column
+grid's worst points lie in the west strip between tiles 1 and 2 (x = 8.9 um, y = 129 um), at a
+clock branch buffer that switches on every edge.
 
 Pins
 ----
@@ -83,35 +83,34 @@ the same insertion delay, within 30 ps.
 =======  =======================  ========================  ==========================================
 corner   mean at port registers   reference, early to late  reference register
 =======  =======================  ========================  ==========================================
-SS       481.4 ps                 449.4 to 513.3 ps         ``u_operand_staging_1`` ``op_data`` bit 57
-TT       368.4 ps                 344.0 to 392.8 ps         ``u_operand_staging_2`` ``op_ctrl`` bit 0
-FF       304.2 ps                 284.3 to 324.1 ps         ``u_result_staging_4`` ``res_data`` bit 46
+SS       478.7 ps                 443.2 to 514.1 ps         ``u_operand_staging_2`` ``op_data`` bit 106
+TT       366.2 ps                 342.0 to 390.4 ps         ``u_config`` ``coef_data`` bit 24
+FF       302.3 ps                 282.5 to 322.0 ps         ``u_result_staging_6`` ``res_data`` bit 122
 =======  =======================  ========================  ==========================================
 
-These are from the column's views of run whole-8, measured from the ``fab_clk`` pin with no
+These are from the column's views of run whole-12, measured from the ``fab_clk`` pin with no
 driving cell on it (mac_column.insertion gives them with each build of the views). Sign-off,
-with a BUFx4 driving ``fab_clk``, measured a mean of 485.1 ps at SS.
+with a BUFx4 driving ``fab_clk``, measured a mean of 482.4 ps at SS.
 
-Change from release 1.1
+Change between releases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 keeps the clock's structure. Its tree builder aims at a slower edge at the top's
-registers (45 ps at SS in place of 40 ps, for the clock power), and the spare pools moved the top's
-placement. The insertion delay lies within 3 ps of release 1.1's at every corner, inside the 30 ps
-tolerance, so a fabric balanced to release 1.1 needs no change:
+The clock's structure is release 1.1's. Release 1.2's tree builder aims at a slower edge at the
+top's registers (45 ps at SS in place of 40 ps, for the clock power), and the spare pools and
+release 1.2.1's new run moved the top's placement. The insertion delay lies within 3 ps of
+release 1.1's at every corner, inside the 30 ps tolerance, so a fabric balanced to release 1.1
+needs no change:
 
-=======  ===================  ===================  ===================  ==========
-corner   release 1.0          release 1.1          release 1.2          change
-=======  ===================  ===================  ===================  ==========
-SS       532.0 ps             480.4 ps             481.4 ps             +1.0 ps
-TT       405.8 ps             366.4 ps             368.4 ps             +2.0 ps
-FF       333.7 ps             301.6 ps             304.2 ps             +2.6 ps
-=======  ===================  ===================  ===================  ==========
+=======  ============  ============  ============  ==============  ======================
+corner   release 1.0   release 1.1   release 1.2   release 1.2.1   change from release 1.1
+=======  ============  ============  ============  ==============  ======================
+SS       532.0 ps      480.4 ps      481.4 ps      478.7 ps        -1.7 ps
+TT       405.8 ps      366.4 ps      368.4 ps      366.2 ps        -0.2 ps
+FF       333.7 ps      301.6 ps      304.2 ps      302.3 ps        +0.7 ps
+=======  ============  ============  ============  ==============  ======================
 
-The reference registers moved (release 1.1: ``u_operand_staging_2`` bit 8 at SS,
-``u_operand_staging_4`` bit 129 at TT and ``u_operand_staging_7`` bit 95 at FF, all on
-``op_data``). Release 1.2's first build, run whole-5, which was not released, had the insertion
-31.8 ps earlier at SS.
+The reference register moves with the placement. Release 1.2's first build, run whole-5, which
+was not released, had the insertion 31.8 ps earlier at SS.
 
 Resets
 ------
@@ -129,44 +128,45 @@ Scan
 There are 16 chains, all shifted on ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en``
 at 1, and ``fab_clk`` held low. Chain k runs from ``scan_in[k]`` through chain k mod 2 of tile
 k/2 and then through the top's own flip-flops nearest that tile to ``scan_out[k]``. Every chain
-inverts, and the scan shift simulation of the routed netlists of run whole-8 gave these lengths:
+inverts, and the scan shift simulation of the routed netlists of run whole-12 gave these lengths:
 
 ======================  =============
 chains                  flip-flops
 ======================  =============
-0                       2,279
-1                       2,299
-2                       2,259
-4                       2,274
-6, 8                    2,271 each
-10                      2,269
-12                      2,278
-14                      2,295
-3, 5, 11                2,189 each
-7                       2,190
-9                       2,188
-13                      2,191
+0                       2,288
+1                       2,300
+2                       2,260
+4                       2,271
+6                       2,269
+8                       2,267
+10                      2,270
+12                      2,279
+14                      2,293
+3, 5, 7, 9, 11          2,189 each
+13                      2,190
 15                      2,198
 ======================  =============
 
-The 16 chains hold 35,829 flip-flops, every register of the column and the 213 spare flops
+The 16 chains hold 35,830 flip-flops, every register of the column and the 214 spare flops
 (below).
 
 Spare cells
 -----------
 
 From release 1.2 both levels carry spare cells for a change in the metal layers alone: 24 pools of
-19 cells in each tile and 21 in the top, 4,047 cells in all (456 a tile, 52.49 um2; 399 in the
-top, 45.93 um2). The interface does not change: no port was added, the outline, the pins and
+19 cells in each tile and 22 in the top, 4,066 cells in all (456 a tile, 52.49 um2; 418 in the
+top, 48.11 um2). The interface does not change: no port was added, the outline, the pins and
 their order are release 1.1's, and the tile's LEF abstract is byte for byte release 1.1's (rebuilt
 on the same machine). What changes for integration:
 
-- Instance count: the layout holds 4,047 spare cells that release 1.1's did not (3,648 in the
-  eight tiles, 399 in the top); the synthesized count (202,094) is unchanged. A spare flop is a
-  scan flop on the chains (213 in all); the chains' lengths are in the table above.
-- Power: the spares draw 0.18 mW under the virus workload (0.0204 mW in each tile and 0.0179 mW in
-  the top, nearly all of it the spare flops' clock pins); the column's power is 90.03 mW, against
-  90.38 mW in release 1.1, since the top's layout and clock tree changed (runs/release_1_2.rst).
+- Instance count: the layout holds 4,066 spare cells that release 1.1's did not (3,648 in the
+  eight tiles, 418 in the top); the synthesized count is 202,099 (release 1.1: 202,094, and the
+  five more are release 1.2.1's). A spare flop is a scan flop on the chains (214 in all); the
+  chains' lengths are in the table above.
+- Power: the spares draw 0.18 mW under the virus workload (0.0204 mW in each tile and 0.0187 mW in
+  the top, nearly all of it the spare flops' clock pins); the column's power is 89.95 mW, against
+  90.38 mW in release 1.1, since the top's layout and clock tree changed (runs/release_1_2.rst,
+  runs/release_1_2_1.rst).
 - Timing views: the column's models are built again from the new layout, with the insertion
   above.
 
@@ -181,7 +181,7 @@ Cascade between columns
 add up to 1,200 ps, more than a period, but inside the column a register sits at each end of
 the hop with only a port buffer before and after it. Timed through two instances of the
 column's Liberty model, with the 30 ps of clock arrival tolerance added to the uncertainty, the
-hop closes by 101.2 ps for setup at SS and 41.2 ps for hold at FF (run whole-8's views). Blocks of
+hop closes by 105.3 ps for setup at SS and 39.9 ps for hold at FF (run whole-12's views). Blocks of
 the lower column that only pass the chain on to the column above must have ``casc_en`` set.
 
 Views
@@ -196,9 +196,9 @@ routed column and the tile's model with flat timing of the routed tile, at SS, T
 
 The Liberty models carry the 5% derate in their setup and hold arcs but not in their delay
 arcs, so a top applies its own derate, which then falls on the delay arcs alone. Timed that
-way, with the reference arrivals above, the column's model lay within 3.4 ps of flat timing on
+way, with the reference arrivals above, the column's model lay within 3.6 ps of flat timing on
 the optimistic side (``op_ctrl`` hold at TT) on every port group at SS, TT and FF, and at most
-8.0 ps on the pessimistic side (``ahb_in`` setup at SS), in run whole-8. The tile's model lay
+7.4 ps on the pessimistic side (``op_data`` setup at TT), in run whole-12. The tile's model lay
 within 2.5 ps of flat timing of the tile either way on every port group at SS, TT and FF, setup
 and hold (``casc_out`` setup at FF). The far port buffers of the tile's west inputs stand at
 their pins, since the model gives a buffer's input wire only as a lumped load on the pin: with
@@ -213,15 +213,27 @@ The delivered SDCs count their budgets through the sign-off helper that they sou
 (/opt/signoff/sdc.tcl). An integrator without it replaces ``at_mean_arrival fab_clk`` with
 ``-clock fab_clk -reference_pin`` and the reference register of the table above.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes one response of the AHB-Lite slave. A transfer refused on the edge that
+first samples ``ahb_hresetn`` low gets OKAY, where release 1.2 began an ERROR response and cut it
+to one cycle. A master on the same reset as the column sees no difference.
+
+For integration, the LEF abstracts of both levels, the pin order and every port budget are
+release 1.2's, and the tile's GDS, Liberty models, netlist and SPEF are release 1.2's byte for
+byte. The column's GDS, Liberty models, netlist and SPEF are new, since its top was laid out
+again, so they are delivered again. Software tells release 1.2.1 from release 1.2 by no register.
+
 Release 1.3
 -----------
 
-Release 1.3 changes the column's function in the metal layers of release 1.2 and keeps its base
-layers. For the fabric's software it changes three things, which the interface specification
-gives in full (section Releases):
+Release 1.3 would change the column's function in the metal layers and keep its base layers.
+For the fabric's software it changes three things, which the interface specification gives in
+full (section Releases):
 
 ========================  ==============================  ==============================================
-item                      release 1.2                     release 1.3
+item                      releases 1.0 to 1.2.1           release 1.3
 ========================  ==============================  ==============================================
 INFO bits 19:16           0, INFO reads 0x0000_1008       1, INFO reads 0x0001_1008
 word transfer at 0x044    answered ERROR                  STATUS, bit 0 ``err`` and bit 1 ``cfg_drop``,
@@ -229,17 +241,11 @@ word transfer at 0x044    answered ERROR                  STATUS, bit 0 ``err`` 
 ``coef_index`` 8 to 15    coefficient value 0             entry ``coef_index`` mod 8 (13 selects entry 5)
 ========================  ==============================  ==============================================
 
-Software tells the two releases apart by INFO's revision. For integration nothing at the
-boundary moves: no port, pin, pin order, port budget or LEF abstract changes, and the tile's LEF
-stays release 1.2's file. The tile gets a new GDS and new Liberty models, so the column's GDS
-and views are delivered again. The tile's GDS differs from release 1.2's on M2 to M5 and V1 to
-V4 only. The top's mask list is not known yet.
-
-Release 1.3 is not handed off. Its tile part is signed off, but the top's part (the revision
-and STATUS) does not fit the spare cells within reach of the AHB-Lite slave and needs new base
-layers (runs/release_1_3_fit.rst). A column must not be built with release 1.3's tile under
-release 1.2's top. It would take ``coef_index`` modulo 8 while INFO still reads revision 0, so
-software could not tell it from release 1.2.
+Release 1.3 waits and is not handed off. Its tile part was signed off on release 1.2's base, but
+the top's part (the revision and STATUS) does not fit the spare cells within reach of the
+AHB-Lite slave and needs new base layers (runs/release_1_3_fit.rst). A column must not be built
+with release 1.3's tile under an earlier top. It would take ``coef_index`` modulo 8 while INFO
+still reads revision 0, so software could not tell it from an earlier release.
 
 Not checked
 -----------

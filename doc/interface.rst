@@ -14,14 +14,16 @@ are written. Every number that verification needs is given here once.
 Releases
 --------
 
-Release 1.3 keeps the base layers of release 1.2 and changes the function in the metal layers
-alone. It differs from releases 1.0 to 1.2 in the three items below, each of which is marked
-"Added in release 1.3" where it is specified. Software tells the releases apart by the
-``revision`` field of INFO. Ports, latency, throughput, clocks, resets of the datapath, clock
-gates and scan are the same in every release.
+Release 1.2.1 answers OKAY to a transfer refused on the edge that first samples ``ahb_hresetn``
+low (Resets), where release 1.2 gave the first cycle of an ERROR response. Release 1.3 keeps the
+base layers of release 1.2 and changes the function in the metal layers alone. It differs from
+releases 1.0 to 1.2.1 in the three items below, each of which is marked "Added in release 1.3"
+where it is specified. Software tells release 1.3 from the others by the ``revision`` field of
+INFO. Ports, latency, throughput, clocks, resets of the datapath, clock gates and scan are the
+same in every release.
 
 ===================================  ===================================  ====================================
-item                                 releases 1.0 to 1.2                  release 1.3
+item                                 releases 1.0 to 1.2.1                release 1.3
 ===================================  ===================================  ====================================
 INFO bits 19:16 (``revision``)       0                                    1
 word transfer at 0x044               outside the map, answered ERROR      STATUS, answered OKAY
@@ -335,7 +337,7 @@ as 0 over AHB-Lite.
 
 An operand with ``coef_use`` selects entry ``coef_index`` mod ``COEF_DEPTH``, so with 8 entries
 a ``coef_index`` of 8 to 15 selects entries 0 to 7 (13 selects entry 5). Added in release 1.3.
-In releases 1.0 to 1.2 a ``coef_index`` at or above ``COEF_DEPTH`` selects no entry and the
+In releases 1.0 to 1.2.1 a ``coef_index`` at or above ``COEF_DEPTH`` selects no entry and the
 coefficient is 0. In every release an AHB-Lite read or write of an entry at or above
 ``COEF_DEPTH`` is answered with ERROR.
 
@@ -356,7 +358,7 @@ address         name          access  contents
 ==============  ============  ======  ===============================================================
 
 Unlisted bits of INFO read as 0. INFO bits 19:16, ``revision``, read 1, so INFO reads
-0x0001_1008. Added in release 1.3. In releases 1.0 to 1.2 bits 19:16 read 0 and INFO reads
+0x0001_1008. Added in release 1.3. In releases 1.0 to 1.2.1 bits 19:16 read 0 and INFO reads
 0x0000_1008. STATUS is also added in release 1.3.
 
 BLOCK_CFG fields (unlisted bits read as 0 and ignore writes; reset value 0):
@@ -409,7 +411,7 @@ The reset value is 0. STATUS is answered OKAY for a word read or write at 0x044.
 other register it is answered with ERROR at any other size, and 0x045 to 0x047 are refused
 for their address bits 1:0. The slave decodes all of ``ahb_haddr[11:2]`` for STATUS, so 0x844
 and 0xC44 stay outside the map and are answered with ERROR. Every other response is the same
-as in releases 1.0 to 1.2. For example, a halfword write to 0x044 is answered with ERROR,
+as in release 1.2.1. For example, a halfword write to 0x044 is answered with ERROR,
 writes nothing and sets ``err``.
 
 ``err`` is set on the edge that samples the refused address phase, which is the edge after

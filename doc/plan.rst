@@ -265,9 +265,9 @@ estimate of about 20 pools. In the top the pools go first beside the control cel
 (``u_config`` and ``u_clock_control``, the AHB-Lite slave, configuration registers and clock gate
 enables in the south band), then along the strips, each next pool at the southernmost bin of
 2 um that is still out of reach, until every bin with cells is covered: 20 pools and 380 cells
-in release 1.2's first build and 21 pools and 399 cells in its released build, whose top is
-placed differently, against the first estimate of about 18 pools, since the strips beside the
-tiles are narrower than a diamond of 40 um.
+in release 1.2's first build, 21 pools and 399 cells in its released build and 22 pools and 418
+cells in release 1.2.1, each top placed differently, against the first estimate of about 18
+pools, since the strips beside the tiles are narrower than a diamond of 40 um.
 
 Placement by the data flow. A change of function lands in control rather than in the
 multiplier arrays. In the top the control cells sit together in the south band, so the pools
@@ -370,7 +370,7 @@ The change
 =================  ====================================================  ==================================================
 item               change                                                reason from the fabric's use
 =================  ====================================================  ==================================================
-revision           INFO bits 19:16 read 1, where releases 1.0 to 1.2     Software tells the releases apart from a read of
+revision           INFO bits 19:16 read 1, where releases 1.0 to 1.2.1   Software tells the releases apart from a read of
                    read 0                                                INFO. A later metal change raises it.
 STATUS at 0x044    read and write-one-to-clear, bit 0 ``err`` set by     The fabric's configuration controller posts its
                    every ERROR response, bit 1 ``cfg_drop`` set by       writes and passes no ERROR response back to the

@@ -242,3 +242,19 @@ clock-to-output is faster than its TT, and its TT than its SS (scripts/view_corn
 ``make views-timing`` compares the column's and the tile's models with flat timing at SS, TT and
 FF, and ``make views-cases`` shows both model checks failing on a bad model. The integration notes
 are written for the engineer who places the columns.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the design of commit 7911f68 with run whole-12 as its run of record
+(runs/release_1_2_1.rst). It mends the AHB-Lite slave's response to a transfer refused on the
+edge that first samples ``ahb_hresetn`` low, which release 1.2 cut to a one-cycle ERROR. The
+mend is two gates in rtl/, laid out by a new run of the top. The tile's routed DEFs, Liberty
+views and LEF are release 1.2's byte for byte, which ``make signoff`` checks by digest, and the
+column's LEF abstract is release 1.2's file too. The top's figures moved with its placement:
+setup +2.2 ps and hold +4.5 ps at the column (release 1.2: +3.8 and +7.3), power 89.95 mW, clock
+power 1.4286 mW, the column grid's VSS drop 1.43%. The mean clock arrival at the port registers
+stays open at 478.7 ps. The release bars passed at both levels (``signoff run --release``,
+SIGNOFF PASS mac_tile, 28 passed, and mac_column, 31 passed).
+
+Release 1.3, which was built on release 1.2's base at commit b122057, waits.

@@ -1,15 +1,15 @@
 Open items and known weaknesses
 ===============================
 
-These are the items of release 1.2 (run whole-8, commit 916584c) that are open or that a reader of
-its figures should know. The README lists them in one line each.
+These are the items of release 1.2.1 (run whole-12, commit 7911f68) that are open or that a reader
+of its figures should know. The README lists them in one line each.
 
 Clock arrival at the port registers
 -----------------------------------
 
-The mean clock arrival at the port registers is 481.4 ps at SS in the views' measure, and 485.1 ps
+The mean clock arrival at the port registers is 478.7 ps at SS in the views' measure, and 482.4 ps
 in sign-off with a BUFx4 driving ``fab_clk``, against the 450 ps target. It has been open since
-release 1.1 (480.4 ps) and stands in signoff/pending. Release 1.2's first build met it (448.6 ps)
+release 1.1 (480.4 ps; release 1.2 481.4 ps) and stands in signoff/pending. Release 1.2's first build met it (448.6 ps)
 with a different placement of the top, and the clock itself was not changed for it.
 
 In release 1.1 the flow's estimate put the column's clock about 40 ps earlier than sign-off's
@@ -21,7 +21,9 @@ The top's placement
 The top's placement, and with it the hold buffers, the wire (165 or 255 mm), the clock tree and
 the clock arrival, follows small changes of the tile's views, which no setting here holds steady.
 Release 1.2's first build held 3,654 hold buffers in the top, its second 3,154 and its third 2,992
-(release 1.1: 3,209), each traced in runs/release_1_2.rst.
+(release 1.1: 3,209), each traced in runs/release_1_2.rst. Release 1.2.1, whose top differs from
+release 1.2's by five synthesized cells, holds 3,392, and its clock tree 120 buffers where release
+1.2's held 210 (runs/release_1_2_1.rst).
 
 Clock and tile power
 --------------------
@@ -55,8 +57,10 @@ net gains more than 0.25 fF in its own extraction. On the four trials the larges
 gave SIGNOFF PASS mac_column, 32 passed with ``frozen`` (run k1-c1). Those of a, b and c2 were not
 run again, and the stage's extraction is the flow's, not sign-off's.
 
-The ECO stage maps each gate to the nearest free spare of its type, one gate at a time, and does
-not time the result. Only the sign-off variant does. Nearest counts from the cells that a patch
+The ECO stage and its trial patches were last run on release 1.2's databases, at commit b122057,
+and not on release 1.2.1's top. The stage maps each gate to the nearest free spare of its type,
+one gate at a time. Its timing step, flat through the changed nets, is written as release 1.3's
+make targets, which also run only at that commit. Nearest counts from the cells that a patch
 replaces, if any (from commit 6e8c569), and otherwise from the existing cells on the gate's nets.
 A gate whose nets reach no existing cell goes by the spares of its neighbours placed before it.
 Under the first rule, which counted from the cells on each gate's nets for every patch, the
@@ -66,17 +70,18 @@ pools, and the path ran between them. Both misses stay listed. Counted from the 
 beside the register, the same patch took one pool 6 to 7 um away and gave SIGNOFF PASS with
 ``frozen`` (run trial4-c1). The drain counter cone (c2) was run beside it as a second cone.
 
-The tile's 24 pools and the top's 21 are more than the plan's first estimate of 20 and 18,
+The tile's 24 pools and the top's 22 are more than the plan's first estimate of 20 and 18,
 because reach set them (the plan, section Spare cells).
 
 Margins
 -------
 
-The cascade inputs into tile 0 close by 3.8 ps at sign-off and 2.4 ps in flat timing. Hold at FF
-is +7.3 ps at the column and +8.2 ps in the tile.
+The cascade inputs into tile 0 close by 2.2 ps at sign-off and 0.7 ps in flat timing. Hold at FF
+is +4.5 ps at the column (``casc_in[4]`` into tile 0), +5.7 ps in flat timing and +8.2 ps in the
+tile. Release 1.2's top closed by 3.8 and 7.3 ps.
 
-The column grid's VSS drop is 0.96% (limit 1.8%), at the south-west corner where the trunk's
-first repeater, tile 0's gate and its delay cell sit.
+The column grid's VSS drop is 1.43% (limit 1.8%), in the west strip between tiles 1 and 2, at a
+clock branch buffer. Release 1.2's was 0.96%, at the south-west corner.
 
 The drop from the bumps at 1.25 times the virus power adds the column grid's worst drop and the
 tile's worst drop, which lie at different places. It is therefore an upper bound and not one
